@@ -124,15 +124,16 @@ Type   Name            Payload
 2      ``LAG``         [3:0] wavefront lag in CTUs; values below 2 are taken as 2
 3      ``COL_BASE``    [39:0] byte address of the collocated motion of CTU (0, 0), 512-byte aligned
 4      ``OUT_BASE``    [39:0] byte address of the compressed motion written for CTU (0, 0)
-5      ``CTU_START``   [5:0] CTU row, [11:6] CTU column, [12] picture parity
+5      ``CTU_START``   [5:0] CTU row, [11:6] CTU column, [12] picture parity, [13] first CTU of the partition in a picture
 6-15   reserved        accepted and ignored
 =====  ==============  =============================================================
 
 A ``CTU_START`` ends the previous CTU of the partition and starts the one
 given. A ``CTU_START`` with column 0 starts a CTU row and clears the history
-table of every lane. A ``CTU_START`` whose parity differs from the previous
-one, or the first after reset, starts a picture: its row must be 0 or the
-partition's first row of that picture. The last CTU row of the picture is
+table of every lane. A ``CTU_START`` with bit 13 set starts a picture for the partition: its row
+is the partition's first row of that picture and its column is 0. The
+parity alone does not mark a new picture, because a partition can sit out a
+picture that has fewer CTU rows than there are cores. The last CTU row of the picture is
 the row that holds line ``height - 4``. Scale factors, lag and base addresses
 keep their values until changed. After reset they are 0, 2, 0 and 0, and the
 picture size is 0 by 0 until a ``PICTURE`` packet is accepted.

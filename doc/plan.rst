@@ -67,7 +67,8 @@ The list holds six candidates, built in this order until it is full:
    the list holds fewer than four candidates. A spatial candidate copies
    ``mv``, ``ref``, ``dir``, ``bcw`` and ``hpel``.
 2. Temporal, from the collocated record C0, else C1 (see below), with
-   reference index 0 in each list. It is not pruned.
+   reference index 0 in each list, ``bcw`` 0 and ``hpel`` 0. It is not
+   pruned.
 3. History, from the newest entry to the oldest, regular entries only, while
    the list holds fewer than five candidates. An entry is left out if it has
    the same motion as the A1 or the B1 candidate of step 1.
@@ -92,8 +93,9 @@ IBC merge list
 For a request with ``ibc`` set, the list is built from IBC sources only:
 A1, then B1 unless it has the same block vector as A1; then history entries
 with ``ibc`` set, newest first, each left out if it equals the A1 or B1
-candidate; then zero block vectors. Every IBC candidate has ``dir`` 1,
-reference 0 and the block vector in ``mv0``. The AMVP predictors of an IBC
+candidate; then zero candidates. Every IBC candidate but the zero ones has
+``dir`` 1, reference 0 and the block vector in ``mv0``. A zero candidate of
+the IBC list is an all-zero word (``dir`` 0). The AMVP predictors of an IBC
 request are the block vectors of merge candidates 0 and 1.
 
 AMVP pair
