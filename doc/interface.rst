@@ -192,6 +192,10 @@ A commit writes the record to every 4x4 unit of the CU that lies inside the
 picture. The core commits the CUs of a CTU in coding order and covers every
 unit of the CTU inside the picture exactly once.
 
+The CTU's 64 compressed records go to the address that ``OUT_BASE``, the
+picture width and the CTU position give when its end-of-CTU commit is
+accepted. A configuration packet that follows changes only later CTUs.
+
 Partition ports
 ---------------
 
