@@ -1,0 +1,1193 @@
+// Kitwe-MVX top-level testbench
+
+`timescale 1ns/1ps
+
+module kitwe_mvx_tb;
+  import kitwe_pkg::*;
+
+  localparam int CORES = 4;
+  localparam int LANE_COUNT = CORES * LANES;
+  localparam int MAX_OPS = 32768;
+  localparam int MAX_SETS = 8192;
+  localparam int MEM_WORDS = 32768;
+  localparam int OP_W = 136;
+  localparam int SHOW_LIMIT = 6;
+  localparam realtime RESET_NS = 16.0;
+  localparam int WATCHDOG_CYCLES = 5000;
+  localparam int HANDOFF_LIMIT = 64;
+
+  localparam logic [3:0] OP_REQUEST = 4'd0;
+  localparam logic [3:0] OP_COMMIT = 4'd1;
+  localparam logic [3:0] OP_IDLE = 4'd2;
+  localparam logic [3:0] OP_END = 4'd3;
+
+  localparam int STEP_DRAIN = 0;
+  localparam int STEP_PRESENT = 1;
+  localparam int STEP_IDLE = 2;
+  localparam int STEP_DONE = 3;
+
+  // Run settings
+  string   test_name = "workload";
+  string   case_name = "";
+  string   case_dir = "";
+  int      seed = 1;
+  bit      stall = 1'b0;
+  real     core_period = 0.714;
+  real     noc_period = 1.0;
+  real     noc_phase = 0.0;
+  int      max_ns = 400000;
+  int      sweep_read = 6;
+  int      sweep_write = 3;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic noc_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic noc_rst_n = 1'b1;
+
+  // Core ports
+  logic [LANES-1:0]       req_valid [CORES];
+  logic [LANES-1:0]       req_ready [CORES];
+  logic [REQ_W*LANES-1:0] req_data [CORES];
+  logic [LANES-1:0]       rsp_valid [CORES];
+  logic [LANES-1:0]       rsp_ready [CORES];
+  logic [RSP_W*LANES-1:0] rsp_data [CORES];
+  logic                   cmt_valid [CORES];
+  logic                   cmt_ready [CORES];
+  logic [CMT_W-1:0]       cmt_data [CORES];
+
+  // NoC port
+  logic [3:0]  m_axi_awid;
+  logic [39:0] m_axi_awaddr;
+  logic [7:0]  m_axi_awlen;
+  logic [2:0]  m_axi_awsize;
+  logic [1:0]  m_axi_awburst;
+  logic        m_axi_awvalid;
+  logic        m_axi_awready;
+  logic [63:0] m_axi_wdata;
+  logic [7:0]  m_axi_wstrb;
+  logic        m_axi_wlast;
+  logic        m_axi_wvalid;
+  logic        m_axi_wready;
+  logic [3:0]  m_axi_bid;
+  logic [1:0]  m_axi_bresp;
+  logic        m_axi_bvalid;
+  logic        m_axi_bready;
+  logic [3:0]  m_axi_arid;
+  logic [39:0] m_axi_araddr;
+  logic [7:0]  m_axi_arlen;
+  logic [2:0]  m_axi_arsize;
+  logic [1:0]  m_axi_arburst;
+  logic        m_axi_arvalid;
+  logic        m_axi_arready;
+  logic [3:0]  m_axi_rid;
+  logic [63:0] m_axi_rdata;
+  logic [1:0]  m_axi_rresp;
+  logic        m_axi_rlast;
+  logic        m_axi_rvalid;
+  logic        m_axi_rready;
+
+  // Test ports, held in functional mode
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  kitwe_mvx dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .noc_clk          (noc_clk),
+    .noc_rst_n        (noc_rst_n),
+    .enc0_req_valid   (req_valid[0]),
+    .enc0_req_ready   (req_ready[0]),
+    .enc0_req_data    (req_data[0]),
+    .enc0_rsp_valid   (rsp_valid[0]),
+    .enc0_rsp_ready   (rsp_ready[0]),
+    .enc0_rsp_data    (rsp_data[0]),
+    .enc0_cmt_valid   (cmt_valid[0]),
+    .enc0_cmt_ready   (cmt_ready[0]),
+    .enc0_cmt_data    (cmt_data[0]),
+    .enc1_req_valid   (req_valid[1]),
+    .enc1_req_ready   (req_ready[1]),
+    .enc1_req_data    (req_data[1]),
+    .enc1_rsp_valid   (rsp_valid[1]),
+    .enc1_rsp_ready   (rsp_ready[1]),
+    .enc1_rsp_data    (rsp_data[1]),
+    .enc1_cmt_valid   (cmt_valid[1]),
+    .enc1_cmt_ready   (cmt_ready[1]),
+    .enc1_cmt_data    (cmt_data[1]),
+    .enc2_req_valid   (req_valid[2]),
+    .enc2_req_ready   (req_ready[2]),
+    .enc2_req_data    (req_data[2]),
+    .enc2_rsp_valid   (rsp_valid[2]),
+    .enc2_rsp_ready   (rsp_ready[2]),
+    .enc2_rsp_data    (rsp_data[2]),
+    .enc2_cmt_valid   (cmt_valid[2]),
+    .enc2_cmt_ready   (cmt_ready[2]),
+    .enc2_cmt_data    (cmt_data[2]),
+    .enc3_req_valid   (req_valid[3]),
+    .enc3_req_ready   (req_ready[3]),
+    .enc3_req_data    (req_data[3]),
+    .enc3_rsp_valid   (rsp_valid[3]),
+    .enc3_rsp_ready   (rsp_ready[3]),
+    .enc3_rsp_data    (rsp_data[3]),
+    .enc3_cmt_valid   (cmt_valid[3]),
+    .enc3_cmt_ready   (cmt_ready[3]),
+    .enc3_cmt_data    (cmt_data[3]),
+    .m_axi_awid       (m_axi_awid),
+    .m_axi_awaddr     (m_axi_awaddr),
+    .m_axi_awlen      (m_axi_awlen),
+    .m_axi_awsize     (m_axi_awsize),
+    .m_axi_awburst    (m_axi_awburst),
+    .m_axi_awvalid    (m_axi_awvalid),
+    .m_axi_awready    (m_axi_awready),
+    .m_axi_wdata      (m_axi_wdata),
+    .m_axi_wstrb      (m_axi_wstrb),
+    .m_axi_wlast      (m_axi_wlast),
+    .m_axi_wvalid     (m_axi_wvalid),
+    .m_axi_wready     (m_axi_wready),
+    .m_axi_bid        (m_axi_bid),
+    .m_axi_bresp      (m_axi_bresp),
+    .m_axi_bvalid     (m_axi_bvalid),
+    .m_axi_bready     (m_axi_bready),
+    .m_axi_arid       (m_axi_arid),
+    .m_axi_araddr     (m_axi_araddr),
+    .m_axi_arlen      (m_axi_arlen),
+    .m_axi_arsize     (m_axi_arsize),
+    .m_axi_arburst    (m_axi_arburst),
+    .m_axi_arvalid    (m_axi_arvalid),
+    .m_axi_arready    (m_axi_arready),
+    .m_axi_rid        (m_axi_rid),
+    .m_axi_rdata      (m_axi_rdata),
+    .m_axi_rresp      (m_axi_rresp),
+    .m_axi_rlast      (m_axi_rlast),
+    .m_axi_rvalid     (m_axi_rvalid),
+    .m_axi_rready     (m_axi_rready),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // NoC memory, reset together with noc_rst_n
+  logic [31:0] noc_seed;
+  logic        noc_busy;
+  logic        noc_read_active;
+  logic        noc_write_active;
+  int          noc_read_beat;
+  int          noc_write_beat;
+  int          noc_read_beats;
+  int          noc_write_beats;
+  int          noc_read_bursts;
+  int          noc_write_bursts;
+  int          noc_errors;
+
+  kitwe_axi_slave_model #(
+    .WORDS (MEM_WORDS)
+  ) u_memory (
+    .clk          (noc_clk),
+    .rst_n        (noc_rst_n),
+    .stall        (stall),
+    .seed         (noc_seed),
+    .awid         (m_axi_awid),
+    .awaddr       (m_axi_awaddr),
+    .awlen        (m_axi_awlen),
+    .awsize       (m_axi_awsize),
+    .awburst      (m_axi_awburst),
+    .awvalid      (m_axi_awvalid),
+    .awready      (m_axi_awready),
+    .wdata        (m_axi_wdata),
+    .wstrb        (m_axi_wstrb),
+    .wlast        (m_axi_wlast),
+    .wvalid       (m_axi_wvalid),
+    .wready       (m_axi_wready),
+    .bid          (m_axi_bid),
+    .bresp        (m_axi_bresp),
+    .bvalid       (m_axi_bvalid),
+    .bready       (m_axi_bready),
+    .arid         (m_axi_arid),
+    .araddr       (m_axi_araddr),
+    .arlen        (m_axi_arlen),
+    .arsize       (m_axi_arsize),
+    .arburst      (m_axi_arburst),
+    .arvalid      (m_axi_arvalid),
+    .arready      (m_axi_arready),
+    .rid          (m_axi_rid),
+    .rdata        (m_axi_rdata),
+    .rresp        (m_axi_rresp),
+    .rlast        (m_axi_rlast),
+    .rvalid       (m_axi_rvalid),
+    .rready       (m_axi_rready),
+    .busy         (noc_busy),
+    .read_active  (noc_read_active),
+    .write_active (noc_write_active),
+    .read_beat    (noc_read_beat),
+    .write_beat   (noc_write_beat),
+    .read_beats   (noc_read_beats),
+    .write_beats  (noc_write_beats),
+    .read_bursts  (noc_read_bursts),
+    .write_bursts (noc_write_bursts),
+    .errors       (noc_errors)
+  );
+
+  // Vectors
+  logic [OP_W-1:0]  ops [CORES*MAX_OPS];
+  logic [RSP_W-1:0] expected_sets [LANE_COUNT*MAX_SETS];
+  logic [63:0]      final_memory [MEM_WORDS];
+  int               op_count [CORES];
+  int               set_count [LANE_COUNT];
+  int               request_total = 0;
+
+  // Per set, indexed by lane * MAX_SETS + set
+  logic [REQ_W-1:0] set_request [LANE_COUNT*MAX_SETS];
+  int               accept_cycle [LANE_COUNT*MAX_SETS];
+  int               accept_mark [LANE_COUNT*MAX_SETS];
+  bit               accept_quiet [LANE_COUNT*MAX_SETS];
+  int               quiet_latency [LANE_COUNT*MAX_SETS];
+  int               handoff_cycle [LANE_COUNT*MAX_SETS];
+  bit               waited_above [LANE_COUNT*MAX_SETS];
+  int               receive_cycle [LANE_COUNT*MAX_SETS];
+
+  // Handoff pairs seen: interval and set
+  int               handoff_count = 0;
+  int               handoff_port [HANDOFF_LIMIT];
+  int               handoff_slot [HANDOFF_LIMIT];
+
+  // Core drivers
+  int               step [CORES];
+  int               barrier [CORES];
+  int               idle_left [CORES];
+  int               lane_next [CORES][LANES];
+  bit               lane_on [CORES][LANES];
+  logic [REQ_W-1:0] lane_word [CORES][LANES];
+  bit               commit_on [CORES];
+  logic [CMT_W-1:0] commit_word [CORES];
+  int               sets_accepted [LANE_COUNT];
+  int               sets_received [LANE_COUNT];
+  bit               rsp_wait [LANE_COUNT];
+  logic [RSP_W-1:0] rsp_held [LANE_COUNT];
+
+  // State of the core-side process
+  int   cycle = 0;
+  int   errors = 0;
+  int   set_errors = 0;
+  int   restart_generation = 0;
+  int   restart_applied = 0;
+  int   transfer_mark [CORES];
+  int   quiet_after [CORES];
+  int   outstanding [CORES];
+  int   ctu_row [CORES];
+  int   last_progress = 0;
+  int   last_noc_beats = 0;
+  int   core_reset_edges = 0;
+  bit   core_reset_seen = 1'b0;
+  bit   drivers_done = 1'b0;
+  bit   finished = 1'b0;
+  logic [31:0] core_random = 32'h1;
+  realtime     last_noc_edge = 0.0;
+
+  always @(posedge noc_clk)
+    last_noc_edge = $realtime;
+
+  function automatic int slot(input int core, input int lane, input int index);
+    return (core * LANES + lane) * MAX_SETS + index;
+  endfunction
+
+  function automatic logic [31:0] next_random(input logic [31:0] value);
+    logic [31:0] x;
+    x = (value == 0) ? 32'h6d2b79f5 : value;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  // Return 1 with the given chance in percent, from the core-side generator
+  function automatic bit chance(input int percent);
+    core_random = next_random(core_random);
+    return (core_random % 100) < percent;
+  endfunction
+
+  function automatic logic [3:0] op_kind(input int core, input int index);
+    return ops[core*MAX_OPS + index][135:132];
+  endfunction
+
+  function automatic int op_lane(input int core, input int index);
+    return int'(ops[core*MAX_OPS + index][131:128]);
+  endfunction
+
+  function automatic logic [127:0] op_payload(input int core, input int index);
+    return ops[core*MAX_OPS + index][127:0];
+  endfunction
+
+  function automatic bit is_request(input int core, input int index);
+    return op_kind(core, index) == OP_REQUEST && !op_payload(core, index)[REQ_CONFIG];
+  endfunction
+
+  // Find the next op that orders the core: a commit, a configuration packet, an idle or the end
+  function automatic int next_barrier(input int core, input int from);
+    int i;
+    i = from;
+    while (i < op_count[core] && is_request(core, i))
+      i++;
+    return i;
+  endfunction
+
+  function automatic int next_lane_request(input int core, input int lane, input int from, input int limit);
+    int i;
+    i = from;
+    while (i < limit && op_lane(core, i) != lane)
+      i++;
+    return i;
+  endfunction
+
+  function automatic string request_text(input logic [REQ_W-1:0] word);
+    return $sformatf("%h (x %0d y %0d w %0d h %0d ibc %0d list %0d ref %0d)", word,
+                     word[REQ_X +: 5], word[REQ_Y +: 5], 4 << word[REQ_W_LOG +: 3], 4 << word[REQ_H_LOG +: 3],
+                     word[REQ_IBC], word[REQ_AMVP_LIST], word[REQ_AMVP_REF +: 4]);
+  endfunction
+
+  function automatic string field_text(input string name, input int expected, input int got);
+    if (expected == got)
+      return "";
+    return $sformatf(" %s %0d/%0d", name, expected, got);
+  endfunction
+
+  // List the fields that differ, as expected/got
+  function automatic string set_difference(input logic [RSP_W-1:0] expected, input logic [RSP_W-1:0] got);
+    string text;
+    text = "";
+    for (int i = 0; i < 6; i++) begin
+      logic [CAND_W-1:0] e;
+      logic [CAND_W-1:0] g;
+      e = expected[CAND_W*i +: CAND_W];
+      g = got[CAND_W*i +: CAND_W];
+      if (e !== g) begin
+        text = {text, $sformatf(" merge%0d:", i)};
+        text = {text, field_text("mv0x", int'($signed(e[0 +: 18])), int'($signed(g[0 +: 18])))};
+        text = {text, field_text("mv0y", int'($signed(e[18 +: 18])), int'($signed(g[18 +: 18])))};
+        text = {text, field_text("mv1x", int'($signed(e[36 +: 18])), int'($signed(g[36 +: 18])))};
+        text = {text, field_text("mv1y", int'($signed(e[54 +: 18])), int'($signed(g[54 +: 18])))};
+        text = {text, field_text("ref0", int'(e[CAND_REF +: 4]), int'(g[CAND_REF +: 4]))};
+        text = {text, field_text("ref1", int'(e[CAND_REF+4 +: 4]), int'(g[CAND_REF+4 +: 4]))};
+        text = {text, field_text("dir", int'(e[CAND_DIR +: 2]), int'(g[CAND_DIR +: 2]))};
+        text = {text, field_text("bcw", int'(e[CAND_BCW +: 3]), int'(g[CAND_BCW +: 3]))};
+        text = {text, field_text("hpel", int'(e[CAND_HPEL]), int'(g[CAND_HPEL]))};
+        text = {text, field_text("source", int'(e[CAND_SOURCE +: 3]), int'(g[CAND_SOURCE +: 3]))};
+        text = {text, field_text("reserved", int'(e[95:89]), int'(g[95:89]))};
+        if ($isunknown(g))
+          text = {text, " unknown bits"};
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      logic [AMVP_W-1:0] e;
+      logic [AMVP_W-1:0] g;
+      e = expected[6*CAND_W + AMVP_W*i +: AMVP_W];
+      g = got[6*CAND_W + AMVP_W*i +: AMVP_W];
+      if (e !== g) begin
+        text = {text, $sformatf(" amvp%0d:", i)};
+        text = {text, field_text("mvx", int'($signed(e[0 +: 18])), int'($signed(g[0 +: 18])))};
+        text = {text, field_text("mvy", int'($signed(e[18 +: 18])), int'($signed(g[18 +: 18])))};
+        if ($isunknown(g))
+          text = {text, " unknown bits"};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic note_error(input string text);
+    errors++;
+    if (errors <= 2 * SHOW_LIMIT)
+      $display("ERROR %s (cycle %0d, %.3f ns)", text, cycle, $realtime);
+  endtask
+
+  // Put every driver back at the first op of its core
+  task automatic restart_drivers();
+    for (int k = 0; k < CORES; k++) begin
+      step[k] = STEP_DRAIN;
+      barrier[k] = next_barrier(k, 0);
+      idle_left[k] = 0;
+      commit_on[k] = 1'b0;
+      commit_word[k] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_next[k][l] = next_lane_request(k, l, 0, barrier[k]);
+        lane_on[k][l] = 1'b0;
+        lane_word[k][l] = '0;
+      end
+    end
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      sets_accepted[n] = 0;
+      sets_received[n] = 0;
+      rsp_wait[n] = 1'b0;
+    end
+    for (int s = 0; s < LANE_COUNT*MAX_SETS; s++) begin
+      accept_cycle[s] = -1;
+      accept_quiet[s] = 1'b0;
+      quiet_latency[s] = -1;
+      handoff_cycle[s] = -1;
+      waited_above[s] = 1'b0;
+      receive_cycle[s] = -1;
+    end
+    for (int k = 0; k < CORES; k++) begin
+      transfer_mark[k] = 0;
+      quiet_after[k] = 0;
+      outstanding[k] = 0;
+      ctu_row[k] = -1;
+    end
+    handoff_count = 0;
+    drivers_done = 1'b0;
+  endtask
+
+  // A request reads the above-right record as B0 when it touches the top and right CTU edges
+  function automatic bit reads_above_right(input logic [REQ_W-1:0] word);
+    return word[REQ_Y +: 5] == 0 && int'(word[REQ_X +: 5]) + (1 << word[REQ_W_LOG +: 3]) == 32;
+  endfunction
+
+  // Mark the requests of the row below, which may wait on this commit, and time those that read its above-right record
+  task automatic mark_handoff(input int core);
+    int below;
+    below = (core + 1) % CORES;
+    if (ctu_row[below] == ctu_row[core] + 1) begin
+      for (int l = 0; l < LANES; l++) begin
+        int n;
+        n = below * LANES + l;
+        for (int i = sets_received[n]; i < sets_accepted[n]; i++) begin
+          waited_above[slot(below, l, i)] = 1'b1;
+          if (reads_above_right(set_request[slot(below, l, i)]))
+            handoff_cycle[slot(below, l, i)] = cycle;
+        end
+        if (lane_on[below][l] && !lane_word[below][l][REQ_CONFIG] && sets_accepted[n] < MAX_SETS) begin
+          waited_above[slot(below, l, sets_accepted[n])] = 1'b1;
+          if (reads_above_right(lane_word[below][l]))
+            handoff_cycle[slot(below, l, sets_accepted[n])] = cycle;
+        end
+      end
+    end
+  endtask
+
+  // Drive the cores and check the candidate sets
+  always @(posedge core_clk) begin
+    bit progress;
+
+    cycle++;
+    progress = 1'b0;
+
+    if (restart_applied != restart_generation) begin
+      restart_applied = restart_generation;
+      restart_drivers();
+    end
+
+    // Check refusal in reset, allowing two edges for the reset to pass the top's and the partition's boundary registers
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      core_reset_seen = 1'b1;
+      for (int k = 0; k < CORES; k++)
+        if (core_reset_edges >= 3 && (req_ready[k] !== '0 || cmt_ready[k] !== 1'b0 || rsp_valid[k] !== '0))
+          note_error($sformatf("core %0d port not idle in reset: req_ready %b cmt_ready %b rsp_valid %b",
+                               k, req_ready[k], cmt_ready[k], rsp_valid[k]));
+    end else begin
+      if (core_reset_seen)
+        for (int k = 0; k < CORES; k++)
+          if (req_ready[k] !== '0 || cmt_ready[k] !== 1'b0 || rsp_valid[k] !== '0)
+            note_error($sformatf("core %0d port active in the first cycle after reset: req_ready %b cmt_ready %b rsp_valid %b",
+                                 k, req_ready[k], cmt_ready[k], rsp_valid[k]));
+      core_reset_seen = 1'b0;
+      core_reset_edges = 0;
+    end
+
+    for (int k = 0; k < CORES; k++) begin
+      bit ordered;
+      ordered = 1'b0;
+
+      if (core_rst_n) begin
+        if ($isunknown({req_ready[k], cmt_ready[k], rsp_valid[k]}))
+          note_error($sformatf("core %0d: unknown ready or valid", k));
+
+        // Take accepted requests and configuration packets
+        for (int l = 0; l < LANES; l++) begin
+          int n;
+          n = k * LANES + l;
+          if (lane_on[k][l] && req_ready[k][l] === 1'b1) begin
+            lane_on[k][l] = 1'b0;
+            progress = 1'b1;
+            if (lane_word[k][l][REQ_CONFIG]) begin
+              ordered = 1'b1;
+              quiet_after[k] = (cycle + 64 > quiet_after[k]) ? cycle + 64 : quiet_after[k];
+              if (lane_word[k][l][CFG_TYPE +: 4] == CFG_CTU_START)
+                ctu_row[k] = int'(lane_word[k][l][5:0]);
+            end else begin
+              int s;
+              s = slot(k, l, sets_accepted[n]);
+              if (sets_accepted[n] >= set_count[n]) begin
+                note_error($sformatf("core %0d lane %0d: more requests than expected sets", k, l));
+              end else begin
+                set_request[s] = lane_word[k][l];
+                accept_cycle[s] = cycle;
+                accept_quiet[s] = (outstanding[k] == 0) && (cycle >= quiet_after[k]);
+                accept_mark[s] = transfer_mark[k] + 1;
+              end
+              sets_accepted[n]++;
+              outstanding[k]++;
+              lane_next[k][l] = next_lane_request(k, l, lane_next[k][l] + 1, barrier[k]);
+              quiet_after[k] = (cycle + 32 > quiet_after[k]) ? cycle + 32 : quiet_after[k];
+            end
+            transfer_mark[k]++;
+          end
+        end
+
+        // Take an accepted commit
+        if (commit_on[k] && cmt_ready[k] === 1'b1) begin
+          int units;
+          commit_on[k] = 1'b0;
+          ordered = 1'b1;
+          progress = 1'b1;
+          transfer_mark[k]++;
+          units = (1 << commit_word[k][REC_CU_W +: 3]) * (1 << commit_word[k][REC_CU_H +: 3]);
+          units = units / 4 + 32 + (commit_word[k][CMT_END_OF_CTU] ? 96 : 0);
+          quiet_after[k] = (cycle + units > quiet_after[k]) ? cycle + units : quiet_after[k];
+          if (commit_word[k][CMT_END_OF_CTU])
+            mark_handoff(k);
+        end
+      end
+
+      // Move past the ordering op once it is done
+      if (ordered) begin
+        int from;
+        from = barrier[k] + 1;
+        barrier[k] = next_barrier(k, from);
+        step[k] = STEP_DRAIN;
+        for (int l = 0; l < LANES; l++)
+          lane_next[k][l] = next_lane_request(k, l, from, barrier[k]);
+      end
+      if (step[k] == STEP_IDLE) begin
+        if (idle_left[k] == 0) begin
+          int from;
+          from = barrier[k] + 1;
+          barrier[k] = next_barrier(k, from);
+          step[k] = STEP_DRAIN;
+          for (int l = 0; l < LANES; l++)
+            lane_next[k][l] = next_lane_request(k, l, from, barrier[k]);
+        end else begin
+          idle_left[k]--;
+        end
+      end
+
+      // Start the ordering op once every earlier op was accepted
+      if (step[k] == STEP_DRAIN) begin
+        bit drained;
+        drained = 1'b1;
+        for (int l = 0; l < LANES; l++)
+          if (lane_on[k][l] || lane_next[k][l] < barrier[k])
+            drained = 1'b0;
+        if (drained) begin
+          case (op_kind(k, barrier[k]))
+            OP_REQUEST: begin
+              lane_on[k][op_lane(k, barrier[k])] = 1'b1;
+              lane_word[k][op_lane(k, barrier[k])] = op_payload(k, barrier[k])[REQ_W-1:0];
+              step[k] = STEP_PRESENT;
+            end
+            OP_COMMIT: begin
+              if (!stall || chance(60)) begin
+                commit_on[k] = 1'b1;
+                commit_word[k] = op_payload(k, barrier[k]);
+                step[k] = STEP_PRESENT;
+              end
+            end
+            OP_IDLE: begin
+              idle_left[k] = int'(op_payload(k, barrier[k])[15:0]);
+              step[k] = STEP_IDLE;
+            end
+            default: begin
+              step[k] = STEP_DONE;
+            end
+          endcase
+        end
+      end
+
+      // Present the next request of each lane, with gaps when stalling
+      for (int l = 0; l < LANES; l++) begin
+        if (!lane_on[k][l] && lane_next[k][l] < barrier[k] && (!stall || chance(60))) begin
+          lane_on[k][l] = 1'b1;
+          lane_word[k][l] = op_payload(k, lane_next[k][l])[REQ_W-1:0];
+        end
+      end
+
+      // Check the candidate sets
+      for (int l = 0; l < LANES && core_rst_n; l++) begin
+        int n;
+        logic [RSP_W-1:0] got;
+        n = k * LANES + l;
+        got = rsp_data[k][RSP_W*l +: RSP_W];
+        if (rsp_wait[n] && (rsp_valid[k][l] !== 1'b1 || got !== rsp_held[n]))
+          note_error($sformatf("core %0d lane %0d: candidate set changed or dropped before rsp_ready", k, l));
+        if (rsp_valid[k][l] === 1'b1 && !rsp_wait[n] && sets_received[n] < sets_accepted[n]) begin
+          int s;
+          s = slot(k, l, sets_received[n]);
+          if (accept_quiet[s] && accept_mark[s] == transfer_mark[k] && !waited_above[s])
+            quiet_latency[s] = cycle - accept_cycle[s];
+          if (handoff_cycle[s] >= 0 && handoff_count < HANDOFF_LIMIT) begin
+            handoff_port[handoff_count] = cycle - handoff_cycle[s];
+            handoff_slot[handoff_count] = s;
+            handoff_count++;
+          end
+        end
+        if (rsp_valid[k][l] === 1'b1 && rsp_ready[k][l] === 1'b1) begin
+          progress = 1'b1;
+          if (sets_received[n] >= sets_accepted[n]) begin
+            note_error($sformatf("core %0d lane %0d: candidate set %0d without a request", k, l, sets_received[n]));
+          end else begin
+            int s;
+            s = slot(k, l, sets_received[n]);
+            receive_cycle[s] = cycle;
+            if (got !== expected_sets[s]) begin
+              set_errors++;
+              if (set_errors <= SHOW_LIMIT) begin
+                $display("MISMATCH core %0d lane %0d set %0d request %s at cycle %0d",
+                         k, l, sets_received[n], request_text(set_request[s]), cycle);
+                $display("  fields expected/got:%s", set_difference(expected_sets[s], got));
+                if (set_errors == 1) begin
+                  $display("  expected %h", expected_sets[s]);
+                  $display("  got      %h", got);
+                end
+              end
+            end
+            outstanding[k]--;
+          end
+          sets_received[n]++;
+        end
+        rsp_wait[n] = (rsp_valid[k][l] === 1'b1) && (rsp_ready[k][l] !== 1'b1);
+        rsp_held[n] = got;
+      end
+    end
+
+    // Drive the core ports
+    for (int k = 0; k < CORES; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        req_valid[k][l] <= lane_on[k][l];
+        req_data[k][REQ_W*l +: REQ_W] <= lane_word[k][l];
+        rsp_ready[k][l] <= !stall || chance(65);
+      end
+      cmt_valid[k] <= commit_on[k];
+      cmt_data[k] <= commit_word[k];
+    end
+
+    // Note the end of the ops
+    drivers_done = 1'b1;
+    for (int k = 0; k < CORES; k++)
+      if (step[k] != STEP_DONE)
+        drivers_done = 1'b0;
+    for (int n = 0; n < LANE_COUNT; n++)
+      if (sets_received[n] != set_count[n])
+        drivers_done = 1'b0;
+
+    // Report progress
+    if (cycle % 10000 == 0) begin
+      int received;
+      received = 0;
+      for (int n = 0; n < LANE_COUNT; n++)
+        received += sets_received[n];
+      $display("INFO cycle %0d: %0d of %0d sets received", cycle, received, request_total);
+    end
+
+    // Watch for a stuck design
+    if (noc_read_beats + noc_write_beats != last_noc_beats) begin
+      last_noc_beats = noc_read_beats + noc_write_beats;
+      progress = 1'b1;
+    end
+    if (progress || !core_rst_n)
+      last_progress = cycle;
+    if (cycle - last_progress > WATCHDOG_CYCLES) begin
+      $display("ERROR watchdog: no transfer for %0d cycles", WATCHDOG_CYCLES);
+      show_status();
+      finish_bench(1'b0);
+    end
+  end
+
+  task automatic show_status();
+    for (int k = 0; k < CORES; k++) begin
+      $display("  core %0d: op %0d of %0d, step %0d, commit %0b, lanes presenting %b%b", k, barrier[k],
+               op_count[k], step[k], commit_on[k], lane_on[k][LANES-1], lane_on[k][0]);
+      for (int l = 0; l < LANES; l++)
+        $display("    lane %0d: sets accepted %0d received %0d of %0d", l, sets_accepted[k*LANES+l],
+                 sets_received[k*LANES+l], set_count[k*LANES+l]);
+    end
+    $display("  noc: read bursts %0d write bursts %0d busy %0b", noc_read_bursts, noc_write_bursts, noc_busy);
+  endtask
+
+  // Fail on a file that cannot be read
+  task automatic require_file(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("ERROR cannot read %s", path);
+      finish_bench(1'b0);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case();
+    logic [63:0] last_word;
+    string path;
+
+    for (int i = 0; i < CORES*MAX_OPS; i++)
+      ops[i] = {4'hf, 132'h0};
+    for (int i = 0; i < LANE_COUNT*MAX_SETS; i++)
+      expected_sets[i] = '1;
+
+    // Read the ops and check that each core ends
+    for (int k = 0; k < CORES; k++) begin
+      path = $sformatf("%s/ops%0d.hex", case_dir, k);
+      require_file(path);
+      $readmemh(path, ops, k * MAX_OPS);
+      op_count[k] = -1;
+      for (int i = 0; i < MAX_OPS && op_count[k] < 0; i++) begin
+        logic [3:0] kind;
+        kind = op_kind(k, i);
+        if ($isunknown(ops[k*MAX_OPS + i]) || kind > OP_END) begin
+          $display("ERROR %s line %0d: op kind %h, or no end op", path, i, kind);
+          finish_bench(1'b0);
+        end
+        if (kind == OP_REQUEST && op_lane(k, i) >= LANES) begin
+          $display("ERROR %s op %0d: lane %0d", path, i, op_lane(k, i));
+          finish_bench(1'b0);
+        end
+        if (kind == OP_END)
+          op_count[k] = i + 1;
+      end
+      if (op_count[k] < 0) begin
+        $display("ERROR %s: no end op in %0d ops", path, MAX_OPS);
+        finish_bench(1'b0);
+      end
+    end
+
+    // Read the expected sets and match them to the requests
+    for (int k = 0; k < CORES; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        int n;
+        int requests;
+        n = k * LANES + l;
+        path = $sformatf("%s/rsp%0d_%0d.hex", case_dir, k, l);
+        require_file(path);
+        $readmemh(path, expected_sets, n * MAX_SETS);
+        set_count[n] = 0;
+        while (set_count[n] < MAX_SETS && expected_sets[n*MAX_SETS + set_count[n]] !== '1)
+          set_count[n]++;
+        requests = 0;
+        for (int i = 0; i < op_count[k]; i++)
+          if (is_request(k, i) && op_lane(k, i) == l)
+            requests++;
+        if (requests != set_count[n]) begin
+          $display("ERROR %s holds %0d sets for %0d requests", path, set_count[n], requests);
+          finish_bench(1'b0);
+        end
+        request_total += requests;
+      end
+    end
+
+    // Read both memory images, twice for the final one to prove it is complete
+    path = {case_dir, "/mem_init.hex"};
+    require_file(path);
+    $readmemh(path, u_memory.mem);
+    path = {case_dir, "/mem_final.hex"};
+    require_file(path);
+    final_memory[MEM_WORDS-1] = '0;
+    $readmemh(path, final_memory);
+    last_word = final_memory[MEM_WORDS-1];
+    final_memory[MEM_WORDS-1] = '1;
+    $readmemh(path, final_memory);
+    if (final_memory[MEM_WORDS-1] !== last_word) begin
+      $display("ERROR %s holds fewer than %0d words", path, MEM_WORDS);
+      finish_bench(1'b0);
+    end
+    $display("INFO case %s: ops %0d %0d %0d %0d, %0d requests", case_name, op_count[0], op_count[1],
+             op_count[2], op_count[3], request_total);
+  endtask
+
+  task automatic reload_memory();
+    $readmemh({case_dir, "/mem_init.hex"}, u_memory.mem);
+  endtask
+
+  // A rerun without a NoC reset repeats the collocated reads, so these must not see the case's own writes
+  task automatic require_rerun_safe();
+    bit read_block [int];
+    bit write_block [int];
+    for (int k = 0; k < CORES; k++) begin
+      longint col_base;
+      longint out_base;
+      int columns;
+      col_base = 0;
+      out_base = 0;
+      columns = 0;
+      for (int i = 0; i < op_count[k]; i++) begin
+        logic [63:0] word;
+        word = op_payload(k, i)[63:0];
+        if (op_kind(k, i) == OP_REQUEST && word[REQ_CONFIG]) begin
+          case (word[CFG_TYPE +: 4])
+            CFG_PICTURE: columns = (int'(word[15:0]) + 127) / 128;
+            CFG_COL_BASE: col_base = longint'(word[39:0]);
+            CFG_OUT_BASE: out_base = longint'(word[39:0]);
+            CFG_CTU_START: begin
+              int index;
+              index = int'(word[5:0]) * columns + int'(word[11:6]);
+              for (int b = 0; b < 3; b++)
+                read_block[int'(col_base / 512) + index + b] = 1'b1;
+              write_block[int'(out_base / 512) + index] = 1'b1;
+            end
+            default: ;
+          endcase
+        end
+      end
+    end
+    foreach (write_block[b])
+      if (read_block.exists(b)) begin
+        $display("ERROR case %s reads back block %0d that it writes, so it cannot rerun after a core reset",
+                 case_name, b);
+        finish_bench(1'b0);
+      end
+  endtask
+
+  function automatic int memory_mismatches(input bit show);
+    int count;
+    count = 0;
+    for (int i = 0; i < MEM_WORDS; i++) begin
+      if (u_memory.mem[i] !== final_memory[i]) begin
+        count++;
+        if (show && count <= SHOW_LIMIT)
+          $display("MISMATCH memory byte %h (CTU block %0d record %0d): expected %h got %h",
+                   40'(i) * 8, i / 64, i % 64, final_memory[i], u_memory.mem[i]);
+      end
+    end
+    return count;
+  endfunction
+
+  // Wait for every op and set, then for the NoC writes to reach the final memory
+  task automatic complete_case(input string label);
+    int quiet;
+    int still;
+    int beats;
+    while (!drivers_done)
+      @(posedge core_clk);
+    $display("INFO %s: every op accepted and every set received at cycle %0d", label, cycle);
+    quiet = 0;
+    still = 0;
+    beats = noc_read_beats + noc_write_beats;
+    while (quiet < 200) begin
+      repeat (10) @(posedge noc_clk);
+      if (noc_busy || memory_mismatches(1'b0) != 0)
+        quiet = 0;
+      else
+        quiet += 10;
+      still = (noc_read_beats + noc_write_beats == beats) ? still + 10 : 0;
+      beats = noc_read_beats + noc_write_beats;
+      if (still > 2000) begin
+        $display("ERROR %s: memory differs from the final image and the NoC port has been still for %0d cycles",
+                 label, still);
+        void'(memory_mismatches(1'b1));
+        finish_bench(1'b0);
+      end
+    end
+    $display("INFO %s: memory matches the final image, NoC idle, at cycle %0d", label, cycle);
+  endtask
+
+  // Assert resets inside the next core_clk cycle, for the minimum length
+  task automatic apply_reset(input bit core, input bit noc, input string label);
+    string which;
+    which = "noc_rst_n";
+    if (core && noc)
+      which = "both resets";
+    else if (core)
+      which = "core_rst_n";
+    @(posedge core_clk);
+    #(core_period * (0.1 + 0.7 * real'(next_random(seed + cycle) % 1000) / 1000.0));
+
+    // Keep 30 ps from every rising noc_clk edge, because a reset that falls with an edge races it
+    for (int i = 0; i < 10 && ($realtime - last_noc_edge < 0.03 || last_noc_edge + noc_period - $realtime < 0.03); i++)
+      #0.01;
+    $display("INFO %s: %s at %.3f ns", label, which, $realtime);
+    if (core)
+      core_rst_n = 1'b0;
+    if (noc)
+      noc_rst_n = 1'b0;
+    if (core)
+      restart_generation++;
+    if (core && noc)
+      reload_memory();
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    noc_rst_n = 1'b1;
+  endtask
+
+  function automatic string direction(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // Wait until the NoC model is inside a burst, at the given beat
+  task automatic wait_noc_beat(input bit write, input int beat, input string label);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge noc_clk);
+      waited++;
+      if (drivers_done || waited > 200000) begin
+        $display("ERROR %s: no %s burst reached beat %0d", label, direction(write), beat);
+        finish_bench(1'b0);
+      end
+    end while ((write ? noc_write_beat : noc_read_beat) != beat);
+  endtask
+
+  // Wait for the next beat of the given kind to be transferred
+  task automatic wait_noc_transfer(input bit write, input string label);
+    int start_count;
+    int waited;
+    start_count = write ? noc_write_beats : noc_read_beats;
+    waited = 0;
+    do begin
+      @(posedge noc_clk);
+      waited++;
+      if (drivers_done || waited > 200000) begin
+        $display("ERROR %s: no %s beat to place the reset against", label, direction(write));
+        finish_bench(1'b0);
+      end
+    end while ((write ? noc_write_beats : noc_read_beats) == start_count);
+  endtask
+
+  // Figures
+  task automatic report_throughput();
+    real total;
+    real total_raw;
+    int lanes_measured;
+    total = 0.0;
+    total_raw = 0.0;
+    lanes_measured = 0;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      int first;
+      int last;
+      int span;
+      int intervals;
+      first = set_count[n] / 10;
+      last = set_count[n] - 1;
+      span = 0;
+      intervals = 0;
+
+      // Leave out the wait of a set that the row above released, because the wavefront and not the lane set it
+      for (int i = first + 1; i <= last; i++)
+        if (!waited_above[n*MAX_SETS + i]) begin
+          span += receive_cycle[n*MAX_SETS + i] - receive_cycle[n*MAX_SETS + i - 1];
+          intervals++;
+        end
+      if (intervals > 0) begin
+        real mean;
+        real mean_raw;
+        mean = real'(span) / real'(intervals);
+        mean_raw = real'(receive_cycle[n*MAX_SETS + last] - receive_cycle[n*MAX_SETS + first]) / real'(last - first);
+        $display("INFO lane %0d: %0d sets, %.3f cycles per set after the first %0d, %.3f with wavefront waits (%0d left out)",
+                 n, set_count[n], mean, first, mean_raw, last - first - intervals);
+        total += mean;
+        total_raw += mean_raw;
+        lanes_measured++;
+      end
+    end
+    if (lanes_measured == 0) begin
+      $display("ERROR no lane returned enough sets to measure throughput");
+      finish_bench(1'b0);
+    end
+    $display("INFO cycles per list with wavefront waits %.3f", total_raw / lanes_measured);
+    $display("FIGURE cycles_per_list %.3f", total / lanes_measured);
+  endtask
+
+  task automatic report_latency();
+    int worst;
+    int quiet_sets;
+    int worst_handoff;
+    int worst_port;
+    worst = -1;
+    quiet_sets = 0;
+    for (int s = 0; s < LANE_COUNT*MAX_SETS; s++)
+      if (quiet_latency[s] >= 0) begin
+        quiet_sets++;
+        if (quiet_latency[s] > worst)
+          worst = quiet_latency[s];
+      end
+    if (quiet_sets == 0) begin
+      $display("ERROR no uncontended request in the case, so the latency cannot be measured");
+      finish_bench(1'b0);
+    end
+    $display("INFO %0d uncontended requests measured", quiet_sets);
+    $display("FIGURE candidate_latency_cycles %0d", worst);
+
+    // Take the own latency from an uncontended request of the same word, else of the same size
+    worst_handoff = -1000000;
+    worst_port = -1;
+    for (int h = 0; h < handoff_count; h++) begin
+      logic [REQ_W-1:0] word;
+      int own;
+      string basis;
+      word = set_request[handoff_slot[h]];
+      own = -1;
+      basis = "same word";
+      for (int s = 0; s < LANE_COUNT*MAX_SETS && own < 0; s++)
+        if (quiet_latency[s] >= 0 && set_request[s][21:0] == word[21:0])
+          own = quiet_latency[s];
+      if (own < 0)
+        basis = "same size";
+      for (int s = 0; s < LANE_COUNT*MAX_SETS && own < 0; s++)
+        if (quiet_latency[s] >= 0 && set_request[s][15:10] == word[15:10])
+          own = quiet_latency[s];
+
+      // Without a request of the same size, subtract the shortest latency seen, which overstates the handoff
+      if (own < 0) begin
+        basis = "shortest of any size";
+        for (int s = 0; s < LANE_COUNT*MAX_SETS; s++)
+          if (quiet_latency[s] >= 0 && (own < 0 || quiet_latency[s] < own))
+            own = quiet_latency[s];
+      end
+      $display("INFO handoff: core %0d lane %0d request %s valid %0d cycles after the commit, own latency %0d (%s)",
+               handoff_slot[h] / (LANES * MAX_SETS), (handoff_slot[h] / MAX_SETS) % LANES,
+               request_text(word), handoff_port[h], own, basis);
+      if (handoff_port[h] - own > worst_handoff)
+        worst_handoff = handoff_port[h] - own;
+      if (handoff_port[h] > worst_port)
+        worst_port = handoff_port[h];
+    end
+    if (handoff_count == 0) begin
+      $display("ERROR no request waited on an end-of-CTU commit of the core above");
+      finish_bench(1'b0);
+    end
+    $display("FIGURE line_handoff_port_cycles %0d", worst_port);
+    $display("FIGURE line_handoff_cycles %0d", worst_handoff);
+  endtask
+
+  task automatic finish_bench(input bit pass);
+    int total;
+    if (!finished) begin
+      finished = 1'b1;
+      total = errors + set_errors + noc_errors;
+      if (pass && total == 0 && core_rst_n && noc_rst_n) begin
+        $display("INFO %0d candidate sets checked", request_total);
+        $display("BENCH PASS");
+      end else begin
+        $display("INFO errors: bench %0d, candidate sets %0d, NoC %0d", errors, set_errors, noc_errors);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    end
+
+    // Hold the calling process, because the simulator completes the time step after $finish
+    forever #1000;
+  endtask
+
+  // Run
+  initial begin
+    for (int k = 0; k < CORES; k++) begin
+      req_valid[k] = '0;
+      req_data[k] = '0;
+      rsp_ready[k] = '0;
+      cmt_valid[k] = 1'b0;
+      cmt_data[k] = '0;
+    end
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("noc_period_ns=%f", noc_period));
+    void'($value$plusargs("max_ns=%d", max_ns));
+    void'($value$plusargs("sweep_read=%d", sweep_read));
+    void'($value$plusargs("sweep_write=%d", sweep_write));
+    stall = $test$plusargs("stall") || test_name == "stalls";
+    case (test_name)
+      "stalls", "core_reset", "noc_reset": case_name = "workload";
+      "both_resets": case_name = "order";
+      default: case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    case_dir = {"tests/cases/", case_name};
+    core_random = next_random(32'(seed) ^ 32'h2545f491);
+    noc_seed = next_random(32'(seed) ^ 32'h68e31da4);
+    noc_phase = noc_period * real'(next_random(32'(seed) ^ 32'h1b873593) % 1000) / 1000.0;
+    $display("INFO test %s case %s seed %0d stall %0b core_clk %.3f ns noc_clk %.3f ns phase %.3f ns",
+             test_name, case_name, seed, stall, core_period, noc_period, noc_phase);
+
+    if (core_period <= 0.0 || noc_period <= 0.0) begin
+      $display("ERROR clock period not positive");
+      finish_bench(1'b0);
+    end
+    load_case();
+    restart_drivers();
+
+    // Start both clocks, the NoC clock at a phase taken from the seed
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(noc_phase);
+        forever #(noc_period / 2.0) noc_clk = ~noc_clk;
+      end
+      begin
+        #(real'(max_ns));
+        $display("ERROR run longer than %0d ns", max_ns);
+        show_status();
+        finish_bench(1'b0);
+      end
+    join_none
+
+    // Reset both domains from the start state, with a falling edge before the first clock edge
+    #0.2;
+    core_rst_n = 1'b0;
+    noc_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    noc_rst_n = 1'b1;
+    $display("INFO reset released at %.3f ns", $realtime);
+
+    case (test_name)
+      "core_reset": begin
+        require_rerun_safe();
+        wait_noc_beat(1'b1, 1 + int'(next_random(seed) % 60), "core_reset");
+        apply_reset(1'b1, 1'b0, "core reset in a write burst");
+        wait_noc_beat(1'b0, 1 + int'(next_random(seed + 1) % 60), "core_reset");
+        apply_reset(1'b1, 1'b0, "core reset in a read burst");
+        complete_case("core_reset");
+      end
+      "noc_reset": begin
+        wait_noc_beat(1'b0, 1 + int'(next_random(seed) % 60), "noc_reset");
+        apply_reset(1'b0, 1'b1, "NoC reset in a read burst");
+        wait_noc_beat(1'b1, 1 + int'(next_random(seed + 1) % 60), "noc_reset");
+        apply_reset(1'b0, 1'b1, "NoC reset in a write burst");
+        complete_case("noc_reset");
+      end
+      "both_resets": begin
+        // Sweep the reset over the cycles that follow a beat crossing between the clocks
+        for (int i = 0; i < sweep_read + sweep_write; i++) begin
+          string label;
+          bit write;
+          int offset;
+          write = (i >= sweep_read);
+          offset = write ? i - sweep_read : i;
+          label = $sformatf("both_resets %s offset %0d", direction(write), offset);
+          wait_noc_transfer(write, label);
+          if (write)
+            repeat (offset) @(posedge noc_clk);
+          else
+            repeat (offset) @(posedge core_clk);
+          apply_reset(1'b1, 1'b1, label);
+          complete_case(label);
+          if (errors + set_errors + noc_errors != 0)
+            finish_bench(1'b0);
+          if (i + 1 < sweep_read + sweep_write)
+            apply_reset(1'b1, 1'b1, "both_resets restart");
+        end
+      end
+      default: begin
+        complete_case(test_name);
+      end
+    endcase
+
+    if (test_name == "workload" || test_name == "stalls")
+      report_throughput();
+    if (test_name == "latency")
+      report_latency();
+    finish_bench(1'b1);
+  end
+
+endmodule
