@@ -154,12 +154,13 @@ module kitwe_line_store
       end
     end
 
-    // Release the fetch once its wait column shows its row of the same picture, or a later row
+    // Release the fetch once its wait column shows its row of the same picture.
+    // The row must match exactly: the reset state shows row 63 of an odd picture, and a later row cannot be shown while the fetching row still waits.
     always_ff @(posedge clk) begin
       if (!rst_n || fetch_load[p]) begin
         active_eligible[p] <= 1'b0;
       end else if (active_valid[p] && (fetch_sb_parity[p] == active_parity[p])
-                   && (fetch_sb_row[p] >= active_row[p])) begin
+                   && (fetch_sb_row[p] == active_row[p])) begin
         active_eligible[p] <= 1'b1;
       end
     end
