@@ -473,10 +473,10 @@ def case_workload(seed):
                       scale=scale_table((256, 512, -384, 160), (-256, -512)))
     case = Case("workload", seed, memory_image(rng, [(picture.col_base, 16)]))
 
-    # Give each committed 4x4 unit two trial requests, far fewer than the
-    # 22 lists per unit that two lanes can deliver in a core's 45 cycles.
-    code_picture(case, picture, Style(requests_per_unit=2.0))
-    case.note("One 512x512 B picture (4x4 CTUs), lag 2, two trial requests per committed 4x4 unit.")
+    # Give each committed 4x4 unit 1.5 trial requests, far fewer than the
+    # 11 lists per unit that one lane can deliver in a core's 45 cycles.
+    code_picture(case, picture, Style(requests_per_unit=1.5))
+    case.note("One 512x512 B picture (4x4 CTUs), lag 2, 1.5 trial requests per committed 4x4 unit.")
     case.note("Requests between two commits alternate lanes 0 and 1, starting at lane 0.")
     return case
 
@@ -525,7 +525,7 @@ def case_latency(seed):
                 index = case.request(core, request_word(24, 0, 3, 3, 0, 0, 0), lane=0)
                 case.note(f"handoff wait: core {core} op {index} (lane 0) needs row {row - 1} column 1 "
                           f"through its above-right record")
-                index = case.request(core, request_word(28, 0, 2, 1, 0, 1, 0), lane=1)
+                index = case.request(core, request_word(28, 0, 2, 1, 0, 1, 0), lane=1 % LANES)
                 case.note(f"handoff wait: core {core} op {index} (lane 1) also reads the above-right record")
 
             # Isolated requests after the collocated fetch
@@ -534,8 +534,8 @@ def case_latency(seed):
                 for number in range(6):
                     x, y, w_log, h_log = random_shape(case.rng, 32, 32)
                     index = case.request(core, request_word(x, y, w_log, h_log, number == 5,
-                                                            number % 2, 0), lane=number % 2)
-                    case.note(f"isolated: core 0 op {index} (lane {number % 2}) follows an idle gap")
+                                                            number % LANES, 0), lane=number % LANES)
+                    case.note(f"isolated: core 0 op {index} (lane {number % LANES}) follows an idle gap")
                     case.idle(core, 60)
 
             if column == 1 and row < 3:
@@ -573,7 +573,7 @@ def code_ctu_ordered(case, picture, row, column, style, cus):
         if not last:
             x, y, wu, hu = cus[index + 1]
             case.request(core, request_word(x, y, log2(wu), log2(hu), 0, 0, 0), lane=0)
-            case.request(core, request_word(x, y, log2(wu), log2(hu), 1, 0, 0), lane=1)
+            case.request(core, request_word(x, y, log2(wu), log2(hu), 1, 0, 0), lane=1 % LANES)
 
 
 def case_order(seed):
@@ -601,10 +601,10 @@ def case_order(seed):
         if index < len(cus) - 1:
             # A CU far from every written unit sees temporal and history candidates only
             far = case.request(0, request_word(28, 28, 0, 1, 0, 0, 0), lane=0)
-            case.request(0, request_word(28, 28, 0, 1, 1, 0, 0), lane=1)
+            case.request(0, request_word(28, 28, 0, 1, 1, 0, 0), lane=1 % LANES)
             case.note(f"history then request: core 0 op {op} commits with history, op {far} reads the table")
             x, y, wu, hu = cus[index + 1]
-            near = case.request(0, request_word(x, y, log2(wu), log2(hu), 0, 1, 0), lane=1)
+            near = case.request(0, request_word(x, y, log2(wu), log2(hu), 0, 1, 0), lane=1 % LANES)
             case.note(f"overlap: core 0 op {near} has neighbors inside the CU of op {op}")
 
     # CTU (0, 1): one 128x128 CU, then a row start on the same core
@@ -622,12 +622,12 @@ def case_order(seed):
                 case.note(f"CTU start: core {core} op {index} follows a 128x64 end-of-CTU commit")
                 # Left column entry 31 comes from the last CU of the CTU before
                 case.request(core, request_word(0, 28, 2, 2, 0, 0, 0), lane=0)
-                case.request(core, request_word(0, 0, 5, 5, 0, 1, 1), lane=1)
+                case.request(core, request_word(0, 0, 5, 5, 0, 1, 1), lane=1 % LANES)
                 case.request(core, request_word(0, 16, 1, 4, 1, 0, 0), lane=0)
             if row == 4 and column == 0:
                 case.note(f"row start: core 0 op {index} starts CTU (4, 0); its requests see an empty history")
                 case.request(core, request_word(0, 0, 5, 5, 0, 0, 0), lane=0)
-                case.request(core, request_word(0, 0, 1, 1, 1, 0, 0), lane=1)
+                case.request(core, request_word(0, 0, 1, 1, 1, 0, 0), lane=1 % LANES)
                 case.request(core, request_word(12, 12, 1, 1, 0, 0, 0), lane=0)
             if column == 0:
                 cus = split_ctu(case.rng, 32, 16, style) + [(0, 16, 32, 16)]

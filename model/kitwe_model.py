@@ -1,8 +1,20 @@
 # Kitwe-MVX reference model
 
+import pathlib
+import re
 from dataclasses import dataclass, field
 
-LANES = 2
+
+def package_lanes():
+    """Read LANES from the RTL package, which is the only place that sets it."""
+    text = (pathlib.Path(__file__).resolve().parent.parent / "rtl" / "kitwe_pkg.sv").read_text()
+    found = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise AssertionError("LANES not found in rtl/kitwe_pkg.sv")
+    return int(found.group(1))
+
+
+LANES = package_lanes()
 CORES = 4
 CTU_UNITS = 32
 CTU_SAMPLES = 128
@@ -890,9 +902,9 @@ def directed_check():
     commit(10, 0, 1, 1, history=1, mv0x=2, mv0y=2, ref0=0, dir=1)
     commit(8, 2, 1, 1, history=1, mv0x=1, mv0y=1, ref0=0, dir=1)
     commit(10, 2, 1, 1, history=1, mv0x=-16, mv0y=0, dir=1, ibc=1)
-    if [entry.mv0x for entry in cluster.partitions[0].history[1]] != [2, 1, -16]:
+    if [entry.mv0x for entry in cluster.partitions[0].history[LANES - 1]] != [2, 1, -16]:
         raise AssertionError("history order after a repeated motion")
-    result = ask(20, 20, 1, 1, lane=1)
+    result = ask(20, 20, 1, 1, lane=LANES - 1)
     sources = [candidate.source for candidate in result.merge]
     if [candidate.mv0x for candidate in result.merge[:2]] != [1, 2] or sources[:2] != [SRC_HISTORY] * 2:
         raise AssertionError(f"history candidates: {result.merge}")

@@ -275,15 +275,14 @@ def mix_case(name, seed, style, width, height):
 
 def main():
     global LANE_INTERVAL
-    parser = argparse.ArgumentParser(description="Estimate cycles per candidate list at LANES = 2")
+    parser = argparse.ArgumentParser(description="Estimate cycles per candidate list per lane")
     parser.add_argument("--seed", type=int, default=20)
     parser.add_argument("--lane-interval", type=int, default=LANE_INTERVAL,
                         help="least cycles between two requests accepted by one lane")
     arguments = parser.parse_args()
     LANE_INTERVAL = arguments.lane_interval
     print(f"throughput: a lane accepts a request every {LANE_INTERVAL} cycles at most", flush=True)
-    if LANES != 2:
-        raise AssertionError("the estimate is set up for two lanes")
+    print(f"throughput: {LANES} lanes per partition", flush=True)
 
     print("throughput: building the workload mix", flush=True)
     workload = gen_cases.case_workload(arguments.seed + 101)

@@ -3,7 +3,7 @@
 package kitwe_pkg;
 
   // Sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // Word widths
   localparam int REQ_W = 64;
