@@ -210,7 +210,7 @@ Port                   Dir  Width  Use
 ``core_rst_n``         in   1      synchronous active-low reset from the top
 ``ls_wr_valid``        out  1      bottom-line run valid
 ``ls_wr_ready``        in   1      run accepted by the crossbar
-``ls_wr_data``         out  146    bottom-line run
+``ls_wr_data``         out  147    bottom-line run
 ``ls_fetch_valid``     out  1      line fetch valid
 ``ls_fetch_ready``     in   1      fetch accepted by the crossbar
 ``ls_fetch_data``      out  30     line fetch
@@ -245,11 +245,16 @@ Bits       Field       Meaning
 143        parity      picture parity
 144        end         end of the CTU: the column now shows this row
 145        last        the row is the last CTU row of its picture
+146        last_col    the column is the last CTU column of its picture
 =========  ==========  ==============================================================
 
 A run with ``end`` set and ``count`` 0 only advances the scoreboard. Bit 145
 (``last``) is set on every run of the picture's last CTU row, which the
-partition knows from the picture height.
+partition knows from the picture height, and bit 146 (``last_col``) on every
+run of its last CTU column. The end run of the last row's last column also
+marks every column to its right as done by that row, because the next
+picture can be wider and its row 0 must not wait for columns that this
+picture never wrote.
 
 Line fetch (``ls_fetch_data``):
 

@@ -62,6 +62,7 @@ module kitwe_line_store
   logic [5:0]         sb_row [BANKS];
   logic [BANKS-1:0]   sb_parity;
   logic [BANKS-1:0]   sb_last;
+  logic [BANKS-1:0]   sb_rest;
   logic [BANKS-1:0]   bank_data_valid;
   logic [1:0]         bank_data_port [BANKS];
   logic [REC_W-1:0]   bank_data_record [BANKS];
@@ -213,6 +214,7 @@ module kitwe_line_store
     .update_row    (sb_row),
     .update_parity (sb_parity),
     .update_last   (sb_last),
+    .update_rest   (sb_rest),
     .fetch_column  (active_wait_column),
     .fetch_row     (fetch_sb_row),
     .fetch_parity  (fetch_sb_parity),
@@ -241,6 +243,7 @@ module kitwe_line_store
       .sb_row           (sb_row[b]),
       .sb_parity        (sb_parity[b]),
       .sb_last          (sb_last[b]),
+      .sb_rest          (sb_rest[b]),
       .read_request     (bank_read_request[b]),
       .read_column_high (active_column_high),
       .read_x           (active_x),

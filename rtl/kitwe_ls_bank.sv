@@ -21,6 +21,7 @@ module kitwe_ls_bank
   output logic [5:0]              sb_row,
   output logic                    sb_parity,
   output logic                    sb_last,
+  output logic                    sb_rest,
 
   // Reads offered by the ports
   input  logic [PORTS-1:0]        read_request,
@@ -45,6 +46,7 @@ module kitwe_ls_bank
   logic [5:0]       slot_row;
   logic             slot_parity;
   logic             slot_last;
+  logic             slot_last_column;
   logic             slot_end;
 
   logic             write_want;
@@ -156,6 +158,7 @@ module kitwe_ls_bank
       slot_row <= run_word[RUN_ROW +: 6];
       slot_parity <= run_word[RUN_PARITY];
       slot_last <= run_word[RUN_LAST];
+      slot_last_column <= run_word[RUN_LAST_COLUMN];
       slot_end <= run_word[RUN_END];
     end else if (write_go) begin
       slot_x <= slot_x + 6'd1;
@@ -168,6 +171,9 @@ module kitwe_ls_bank
   assign sb_row = slot_row;
   assign sb_parity = slot_parity;
   assign sb_last = slot_last;
+
+  // Mark the columns right of a picture's last one as done by its last row
+  assign sb_rest = slot_last && slot_last_column;
 
   // Register the SRAM command
   always_ff @(posedge clk) begin

@@ -13,7 +13,7 @@ package kitwe_pkg;
   localparam int CREC_W = 64;
   localparam int CAND_W = 96;
   localparam int AMVP_W = 36;
-  localparam int RUN_W = 146;
+  localparam int RUN_W = 147;
   localparam int FETCH_W = 30;
   localparam int ADDR_W = 40;
 
@@ -81,6 +81,7 @@ package kitwe_pkg;
   localparam int RUN_PARITY = 143;
   localparam int RUN_END = 144;
   localparam int RUN_LAST = 145;
+  localparam int RUN_LAST_COLUMN = 146;
 
   // Line fetch fields
   localparam int FETCH_COLUMN = 0;

@@ -14,6 +14,7 @@ module kitwe_scoreboard #(
   input  logic [5:0]       update_row [BANKS],
   input  logic [BANKS-1:0] update_parity,
   input  logic [BANKS-1:0] update_last,
+  input  logic [BANKS-1:0] update_rest,
 
   // Fetch lookups
   input  logic [5:0]       fetch_column [PORTS],
@@ -30,6 +31,29 @@ module kitwe_scoreboard #(
   logic [COLUMNS-1:0] parity;
   logic [COLUMNS-1:0] last;
 
+  // Pick the update of each column
+  // The last row's end run of a picture's last column also stands for every column to its right, which that picture
+  // leaves unwritten. A wider picture that follows then finds its row-0 rule met there.
+  logic [COLUMNS-1:0] hit;
+  logic [2:0]         hit_bank [COLUMNS];
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      hit[c] = 1'b0;
+      hit_bank[c] = 3'(c % BANKS);
+      for (int b = 0; b < BANKS; b++) begin
+        if (update_valid[b] && update_rest[b] && (update_column[b] < 6'(c))) begin
+          hit[c] = 1'b1;
+          hit_bank[c] = 3'(b);
+        end
+      end
+      if (update_valid[c % BANKS] && (update_column[c % BANKS] == 6'(c))) begin
+        hit[c] = 1'b1;
+        hit_bank[c] = 3'(c % BANKS);
+      end
+    end
+  end
+
   // Reset to the last row of an odd picture so that an even picture may start
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
@@ -37,10 +61,10 @@ module kitwe_scoreboard #(
         row[c] <= '1;
         parity[c] <= 1'b1;
         last[c] <= 1'b1;
-      end else if (update_valid[c % BANKS] && (update_column[c % BANKS] == 6'(c))) begin
-        row[c] <= update_row[c % BANKS];
-        parity[c] <= update_parity[c % BANKS];
-        last[c] <= update_last[c % BANKS];
+      end else if (hit[c]) begin
+        row[c] <= update_row[hit_bank[c]];
+        parity[c] <= update_parity[hit_bank[c]];
+        last[c] <= update_last[hit_bank[c]];
       end
     end
   end
