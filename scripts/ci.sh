@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Landing checks
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=""
+
+# Run one check, keep its log, and count it
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name started"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Expect a command to fail, for checks that must reject a bad input
+rejects() {
+  ! "$@"
+}
+
+# Check that the committed vectors are what the model writes
+check model python3 model/kitwe_model.py
+check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root build/ci/cases && diff -r -q --exclude=floorplan build/ci/cases tests/cases'
+check designs bash -c 'python3 scripts/write_designs.py >/dev/null && git diff --exit-code designs/'
+
+# Run the testbench on the RTL of each level, with its mutants
+check part_function signoff run signoff/kitwe_part.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/part_function
+check top_function signoff run signoff/kitwe_mvx.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/top_function
+
+# Build both levels through placement
+check flow make flow NUM="$threads"
+
+# Hold the placed designs to their constraints and floorplan
+check part_early signoff run signoff/kitwe_part.toml --early build/kitwe_part/placed.def -j "$threads" --out build/ci/part_early
+check top_early signoff run signoff/kitwe_mvx.toml --early build/kitwe_mvx/placed.def -j "$threads" --out build/ci/top_early
+check floorplan python3 scripts/check_floorplan.py
+check floorplan_rejects_bad_input rejects python3 scripts/check_floorplan.py --self-test-bad
+
+echo "ci: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,40 @@
+include = "signoff/kitwe_mvx.limits.toml"
+design = "designs/kitwe_mvx.json"
+patience = 4
+
+[files]
+synth = "build/kitwe_mvx/synth.v"
+def = "build/kitwe_mvx/final.def"
+gds = "build/kitwe_mvx/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kitwe_mvx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kitwe_mvx.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "kitwe_part"
+lef = "build/kitwe_part/kitwe_part.lef"
+gds = "build/kitwe_part/final.gds"
+lib = { slow = "build/kitwe_part/kitwe_part_SS.lib", typical = "build/kitwe_part/kitwe_part_TT.lib", fast = "build/kitwe_part/kitwe_part_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first placement"
