@@ -99,12 +99,17 @@ module kitwe_cand_list
     end
   end
 
+  // Widen the index before scaling it, because {list, reference} alone is only five bits
+  logic [8:0] amvp_factor_offset;
+
+  assign amvp_factor_offset = 9'({in_request[REQ_AMVP_LIST], in_request[REQ_AMVP_REF +: 4]}) * 9'd13;
+
   always_ff @(posedge core_clk) begin
     s1_shape <= in_request[15:0];
     s1_ibc <= in_request[REQ_IBC];
     s1_list <= in_request[REQ_AMVP_LIST];
     s1_ref <= in_request[REQ_AMVP_REF +: 4];
-    s1_amvp_factor <= scale_factors[{in_request[REQ_AMVP_LIST], in_request[REQ_AMVP_REF +: 4]}*13 +: 13];
+    s1_amvp_factor <= scale_factors[amvp_factor_offset +: 13];
     s1_available <= in_available;
     for (int position = 0; position < 5; position++) begin
       s1_spatial[position*88 +: 88] <= in_spatial[position*REC_W +: 88];
@@ -289,7 +294,11 @@ module kitwe_cand_list
     amvp_count = 2'd0;
     for (int item = 0; item < 5; item++) begin
       if (amvp_present[item] && amvp_count < 2'd2) begin
-        amvp[amvp_count[0]*36 +: 36] = amvp_item[item];
+        if (amvp_count[0]) begin
+          amvp[36 +: 36] = amvp_item[item];
+        end else begin
+          amvp[0 +: 36] = amvp_item[item];
+        end
         amvp_temporal[amvp_count[0]] = (item == 2);
         amvp_count = amvp_count + 2'd1;
       end

@@ -496,9 +496,11 @@ module kitwe_fetch_engine
   assign cw_address = {col_pending_slot[col_pending_head], col_record_index};
   assign cw_data = col_data_q;
 
-  always_ff @(posedge core_clk) begin
-    if (col_data_valid_q && (col_head_kind == 2'd2) && (col_record_index[2:0] == 3'd0)) begin
-      right_buffer[col_record_index[5:3]*CREC_W +: CREC_W] <= col_data_q;
+  for (genvar slot = 0; slot < 8; slot++) begin : g_right_buffer
+    always_ff @(posedge core_clk) begin
+      if (col_data_valid_q && (col_head_kind == 2'd2) && (col_record_index == 6'(slot * 8))) begin
+        right_buffer[slot * CREC_W +: CREC_W] <= col_data_q;
+      end
     end
   end
 

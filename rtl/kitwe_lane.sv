@@ -319,7 +319,7 @@ module kitwe_lane
   assign c0_buffer_take = go && c0_pending && slot.c0_right && !next_col_ready;
   assign c1_request = go && c1_pending && !c0_pending;
   assign cw_request = c0_request || c1_request;
-  assign buffer_record = right_buffer[slot.c0_index[2:0]*CREC_W +: CREC_W];
+  assign buffer_record = right_buffer[9'(slot.c0_index[2:0]) * 9'(CREC_W) +: CREC_W];
 
   always_comb begin
     if (c0_request && slot.c0_right) begin

@@ -343,11 +343,18 @@ module kitwe_part
     .gated_clk (scale_clk)
   );
 
-  always_ff @(posedge scale_clk) begin
-    if (!reset_n) begin
-      scale_factors <= '0;
-    end else if (scale_load) begin
-      scale_factors[{config_word[16], config_word[20:17]} * 13 +: 13] <= config_word[12:0];
+  // Decode the entry of each factor
+  logic [4:0] scale_index;
+
+  assign scale_index = {config_word[16], config_word[20:17]};
+
+  for (genvar entry = 0; entry < 32; entry++) begin : g_scale
+    always_ff @(posedge scale_clk) begin
+      if (!reset_n) begin
+        scale_factors[entry * 13 +: 13] <= '0;
+      end else if (scale_load && (scale_index == 5'(entry))) begin
+        scale_factors[entry * 13 +: 13] <= config_word[12:0];
+      end
     end
   end
 
