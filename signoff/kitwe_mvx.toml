@@ -15,6 +15,44 @@ sdc = ["constraints/kitwe_mvx.func.sdc"]
 name = "shift"
 sdc = ["constraints/kitwe_mvx.shift.sdc"]
 
+# Shift mode: the locked budgets cover only the functional mode.
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "noc_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

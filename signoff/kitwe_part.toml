@@ -17,7 +17,19 @@ sdc = ["constraints/kitwe_part.shift.sdc"]
 
 # Core side: the encoder core abuts the partition's core edge.
 [[timing.port]]
-name = "*"
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "cmt_*"
 modes = ["func"]
 input_ns = [0.0, 0.290]
 output_ns = [0.0, 0.290]
@@ -40,6 +52,33 @@ name = "cm_*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# The top registers each partition's reset next to its pin.
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,53 @@
+# Partition constraints, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Test pins
+# Shift holds scan_en and test_mode high for its whole length, so both are constants here.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Drivers and loads
+set core_inputs [get_ports {req_valid* req_data* rsp_ready* cmt_valid cmt_data*}]
+set core_outputs [get_ports {req_ready* rsp_valid* rsp_data* cmt_ready}]
+set top_inputs [get_ports {ls_wr_ready ls_fetch_ready ls_data_valid ls_data* col_req_ready col_data_valid col_data* cm_ready}]
+set top_outputs [get_ports {ls_wr_valid ls_wr_data* ls_fetch_valid ls_fetch_data* col_req_valid col_req_addr* cm_valid cm_data* cm_addr* cm_last}]
+set scan_inputs [get_ports {scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $core_inputs $top_inputs $scan_inputs [get_ports {core_rst_n scan_en test_mode}]]
+set_load 4 [concat $core_outputs $top_outputs $scan_outputs]
+
+# Port delays
+set outside [at_mean_arrival core_clk]
+
+# Functional ports
+set_input_delay {*}$outside -max 400 [concat $core_inputs $top_inputs]
+set_input_delay {*}$outside -min 0 [concat $core_inputs $top_inputs]
+set_output_delay {*}$outside -max 400 [concat $core_outputs $top_outputs]
+set_output_delay {*}$outside -min 0 [concat $core_outputs $top_outputs]
+
+# Reset
+set_input_delay {*}$outside -max 150 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+
+# Scan chains
+set_input_delay {*}$outside -max 3000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 3000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,55 @@
+# Partition settings
+
+set design kitwe_part
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
+set report_dir $build_dir/reports
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/synth.v"}]
+set sdc_file constraints/$design.func.sdc
+set vts {RVT LVT}
+set macros {fakeram_256x128 fakeram7_128x64}
+
+source flow/lib/kit.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+
+# Routing layers
+set min_layer M2
+set max_layer M6
+
+# Sizes in um
+set row_height 0.27
+set width_step 0.432
+set core_rows 337
+set utilization 0.63
+set macro_halo 2.0
+set bank_channel 10.0
+set pin_gap 30.0
+
+# Instance patterns
+set above_pattern *u_line_*
+set collocated_pattern *u_collocated*
+
+# Scan
+set scan_chains 8
+set scan_band 10.0
+set sync_patterns {*sync_stage0*}
+
+# Placement
+set place_density 0.72
+
+# Read the corner's views and the database or netlist of the stage before
+proc load_design {corner from} {
+  global design vts macros netlist sdc_file
+  if {$from eq "netlist"} {
+    read_kit $corner $vts $macros
+    read_verilog $netlist
+    link_design $design
+  } else {
+    read_db $from
+    read_kit_liberty $corner $vts $macros
+  }
+  read_sdc $sdc_file
+  set_kit_wire_rc
+  set_dont_use $::kit_dont_use
+}
