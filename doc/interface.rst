@@ -8,7 +8,7 @@ the scan ports. This page gives every port, every word format and the outcome
 wherever two transfers can meet on one record, bank or resource. It is the
 reference for the testbench.
 
-``L`` is ``LANES`` in ``rtl/kitwe_pkg.sv`` (2 in this build). All handshakes
+``L`` is ``LANES`` in ``rtl/kitwe_pkg.sv`` (1 in this build). All handshakes
 are AXI-style: a transfer happens on a rising edge of its clock with both
 ``valid`` and ``ready`` high. Once ``valid`` is raised, the sender holds it
 and the data until the transfer. Every port is synchronous to ``core_clk``
@@ -55,6 +55,22 @@ Scan chains 0 to 7 belong to ``u_part0``, 8 to 15 to ``u_part1``, 16 to 23 to
 ``core_clk`` chains and chain 35 its ``noc_clk`` chain. In functional use
 ``scan_en`` and ``test_mode`` are held at 0 and ``scan_out`` is don't-care.
 
+Resets
+------
+
+``core_rst_n`` and ``noc_rst_n`` are asynchronous and active low. What each
+domain does in reset, alone and with the other, and the minimum length of
+each reset are given in the Kitwe-MVX plan, section "Resets".
+
+The core ports refuse transfers (``req_ready``, ``cmt_ready`` and
+``rsp_valid`` low) from the third rising ``core_clk`` edge after
+``core_rst_n`` falls, because the reset passes the top's boundary register
+and the partition's before it reaches the port registers. A transfer at
+either of the two edges before that is lost with the reset. The ports stay
+refused in the first cycle after ``core_rst_n`` rises. The first picture
+after a core reset must have parity 0, because the scoreboard resets to the
+last row of an odd picture.
+
 Motion record
 -------------
 
@@ -70,10 +86,10 @@ Bits       Field      Meaning
 71:54      mv1y       list 1 motion vector, vertical
 75:72      ref0       list 0 reference index
 79:76      ref1       list 1 reference index
-81:80      dir        bit 0 uses list 0, bit 1 uses list 1; 0 for an intra CU
+81:80      dir        bit 0 uses list 0, bit 1 uses list 1, 0 for an intra CU
 84:82      bcw        bi-prediction weight index
 85         affine     the CU is affine-coded
-86         ibc        the CU is IBC-coded; its block vector is in mv0, and dir is 1
+86         ibc        the CU is IBC-coded, with its block vector in mv0 and dir 1
 87         hpel       half-sample interpolation filter index
 92:88      cu_x       left column of the owning CU
 97:93      cu_y       top row of the owning CU
@@ -107,7 +123,8 @@ Bits       Field      Meaning
 
 The CU must lie inside the CTU and inside the picture, with width and height
 at least 4 and an area of at least 32 samples. A request that breaks this is
-answered with a set of zero candidates; its content is otherwise undefined.
+answered with a set of zero candidates, and its content is otherwise
+undefined.
 
 Configuration packets
 ---------------------
@@ -121,7 +138,7 @@ Type   Name            Payload
 =====  ==============  =============================================================
 0      ``PICTURE``     [15:0] picture width, [31:16] picture height, luma samples, multiples of 8
 1      ``SCALE``       [12:0] signed scale factor (256 is 1.0), [16] list, [20:17] reference index
-2      ``LAG``         [3:0] wavefront lag in CTUs; values below 2 are taken as 2
+2      ``LAG``         [3:0] wavefront lag in CTUs, values below 2 taken as 2
 3      ``COL_BASE``    [39:0] byte address of the collocated motion of CTU (0, 0), 512-byte aligned
 4      ``OUT_BASE``    [39:0] byte address of the compressed motion written for CTU (0, 0)
 5      ``CTU_START``   [5:0] CTU row, [11:6] CTU column, [12] picture parity, [13] first CTU of the partition in a picture
@@ -138,10 +155,15 @@ the row that holds line ``height - 4``. Scale factors, lag and base addresses
 keep their values until changed. After reset they are 0, 2, 0 and 0, and the
 picture size is 0 by 0 until a ``PICTURE`` packet is accepted.
 
-The partition accepts a configuration packet only when no request and no
-commit that it accepted earlier is still in flight, including the history
-and left-column updates of that commit. ``req_ready`` of every lane stays low
-until then.
+A configuration packet is applied only when no request and no commit that
+the partition accepted earlier is still in flight, including the history
+and left-column updates of that commit, and no line or collocated fetch of
+the partition is outstanding. ``req_ready`` of every lane and ``cmt_ready``
+are low from the cycle after the packet's transfer until it is applied.
+Because the ready outputs are registered, one more word can still be
+accepted in the cycle right after the packet, and that word is ordered
+after the packet. A commit accepted in the same cycle as the packet is
+ordered after it too.
 
 Candidate set
 -------------
@@ -165,7 +187,7 @@ Bits       Field      Meaning
 =========  =========  =======================================================
 71:0       mv         mv0x, mv0y, mv1x, mv1y, as in the motion record
 79:72      ref        ref0 in [75:72], ref1 in [79:76]
-81:80      dir        list usage; 0 only in the IBC list's zero candidates
+81:80      dir        list usage, 0 only in the IBC list's zero candidates
 84:82      bcw        weight index (0 where the rules below give none)
 85         hpel       half-sample filter index
 88:86      source     0 zero, 1 spatial, 2 temporal, 3 history, 4 pairwise
@@ -173,8 +195,8 @@ Bits       Field      Meaning
 =========  =========  =======================================================
 
 Fields of a list that a candidate does not use are 0. The rules that build
-the lists are in the plan (section "Candidate lists"); the reference model
-``model/kitwe_model.py`` carries them out.
+the lists are given in the Kitwe-MVX plan, section "Candidate lists", and
+the reference model ``model/kitwe_model.py`` carries them out.
 
 Commit word
 -----------
@@ -182,7 +204,7 @@ Commit word
 =========  =============  ===========================================================
 Bits       Field          Meaning
 =========  =============  ===========================================================
-119:0      record         the CU's motion record; cu_x, cu_y, cu_w and cu_h place it
+119:0      record         the CU's motion record, placed by cu_x, cu_y, cu_w and cu_h
 120        end_of_ctu     the last CU of the CTU
 121        history        append the record to the history table of every lane
 127:122    reserved       0
@@ -270,8 +292,8 @@ Bits       Field       Meaning
 =========  ==========  ==============================================================
 
 Fetched records return on ``ls_data`` in fetch order, one a cycle at most.
-The partition accepts every one; it issues a fetch only with room for all of
-its records.
+The partition accepts every one, because it issues a fetch only with room
+for all of its records.
 
 Compressed record (``col_data``, ``cm_data``):
 
@@ -284,7 +306,7 @@ Bits       Field      Meaning
 39:30      mv1y       list 1 vertical
 43:40      ref0       list 0 reference index
 47:44      ref1       list 1 reference index
-49:48      dir        list usage; 0 if unavailable, intra or IBC
+49:48      dir        list usage, 0 if unavailable, intra or IBC
 63:50      reserved   0
 =========  =========  =======================================================
 

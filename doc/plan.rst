@@ -3,15 +3,246 @@ Kitwe-MVX plan
 
 Kitwe-MVX is the motion-vector prediction exchange unit of one encoder
 cluster. Four encoder cores encode the CTU rows of an 8K60 picture in a
-wavefront, core ``k`` taking rows ``r`` with ``r mod 4 = k``. Each core owns
-a partition (``kitwe_part``, placed four times as ``u_part0`` to
+wavefront, core ``k`` taking rows ``r`` with ``r mod 4 = k``. Each core has
+its own partition (``kitwe_part``, placed four times as ``u_part0`` to
 ``u_part3``) that builds merge and AMVP candidate lists from the motion of
 the CTU being encoded. The top (``kitwe_mvx``) holds the picture's bottom
 motion line, which carries motion from one CTU row to the next, and an AXI4
-port that reads collocated motion and writes compressed motion.
+port that reads collocated motion and writes compressed motion. The design
+is built for ASAP7 at 1.40 GHz on ``core_clk``.
 
-Ports and word formats are in the interface description. This page gives the
-rules behind them.
+Ports, word formats and the outcome of transfers that meet on one resource
+are given in the Kitwe-MVX interface.
+
+Levels and sizing
+-----------------
+
+=========  ===============  ==============================  ==================  =====
+Level      Module           Instances                       Planned cells       SRAMs
+=========  ===============  ==============================  ==================  =====
+Partition  ``kitwe_part``   ``u_part0`` to ``u_part3``      56,000              7
+Top        ``kitwe_mvx``    one                             35,000 of its own   10
+=========  ===============  ==============================  ==================  =====
+
+The number of candidate lanes per partition is ``LANES`` in
+``rtl/kitwe_pkg.sv``. It is 1 in this build. The accepted range is 1 to 3,
+and 2 was planned. The first synthesis gave 86,744 cells at two lanes and
+50,716 at one, against the 56,000 planned for a partition, so one lane is
+the nearest size inside the range (run "Lane count from the first
+synthesis"). Every lane-dependent width follows from it, so each core has
+one request, one response and one commit channel. ``LANES`` is never set by
+a parameter override, because the sign-off configurations instantiate the
+partition as written.
+
+A lane must deliver one candidate set every four cycles. At 1.40 GHz a core
+has 45 cycles per 4x4 luma unit of its quarter of the stream, which is
+46,080 cycles per CTU.
+
+Partition
+---------
+
+The partition takes requests and commits from its core, keeps the motion
+of the current CTU, and builds one candidate set per request in its lane.
+Every port is registered at the boundary.
+
+Ingress and ordering
+~~~~~~~~~~~~~~~~~~~~
+
+Words accepted in one cycle form an ingress group, and groups are handled
+in acceptance order. Inside a group the requests go first in lane order,
+then the commit. The ingress holds two groups.
+
+The lane has an intake register, a two-entry request queue, a read slot,
+the candidate list builder and a response FIFO of three sets ahead of the
+output register. It accepts a request only while the sets it already holds,
+counted from port acceptance to port transfer, leave room in the FIFO and
+the output register. If you hold ``rsp_ready`` low, the lane therefore
+stops accepting after four requests.
+
+Requests and commits are ordered by acceptance:
+
+* Every request carries the number of commits accepted before it. It
+  starts its reads only when that many commits have finished their
+  motion-field writes, left-column writes and history update.
+* A commit starts only when no earlier request is still in its intake,
+  queue or read slot. A request whose builder input is valid in the same
+  cycle counts as finished, because the history update made in the
+  commit's first cycle is seen from the next cycle. There is no cap on the
+  wait, so a commit never overtakes an earlier request.
+* A commit writes one aligned 2x2 quad of its CU a cycle, inside the
+  picture. The four units of a quad always lie in four different banks.
+  The left-column writes run beside them, one unit row a cycle.
+* The compressed readout of a finished CTU runs after the writes of its
+  end-of-CTU commit. The next commit waits for the readout, and requests
+  do not.
+
+A configuration packet, ``CTU_START`` included, is applied only when every
+earlier request has left its builder, no commit is queued or writing, and
+the fetch engine has nothing outstanding. Every packet waits for the fetch
+engine because pending fetches use the lag, the base addresses and the
+picture size. Every ready of the partition is low from the cycle after a
+packet's transfer until the packet is applied. Because the ready outputs
+are registered, one more word can still be accepted in the cycle right
+after the packet, and that word is ordered after the packet. No request is
+taken in the cycle after a packet is applied.
+
+On every channel where the partition is the sender, the output register
+loads only while it is empty and the port's ready clears only the valid
+flop. Such a channel carries at most one transfer every two cycles, and no
+ready input drives a data enable.
+
+Request pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which the request is accepted at the port.
+
+=======  ================================================================
+Cycle    Stage
+=======  ================================================================
+0        Transfer at the port into the ingress group register
+1        Intake: positions of A0, A1, B0, B1, B2, C0 and C1, legality check
+2        Read slot: source of each neighbor, requests to the memory arbiters
+3        Records return from the SRAMs and go straight to the builder input
+4 to 8   Candidate list builder (``CAND_LATENCY`` = 5), set out in cycle 8
+9        Output register, ``rsp_valid`` high
+=======  ================================================================
+
+Without contention the set is valid in cycle 9 when every memory is read
+once. Each further read from the same memory adds one cycle. A C0 record
+with ``dir`` 0 adds two cycles for the C1 read, which runs beside the
+spatial reads. The slowest uncontended request is a CU at unit (0, 0) of a
+CTU with a left column and an above line. Its four reads of the line
+buffer put the set at the port in cycle 12, which is the specification's
+limit of 12 cycles from acceptance to a valid set. A read lost to a commit
+adds one cycle each time.
+
+Reads
+~~~~~
+
+The read slot asks every memory, each cycle, for the lowest pending
+neighbor that it holds, and it can read all six memories (four motion-field
+banks, the line buffer and the collocated window) in one cycle. The
+above-right record, the above-left corner and the right buffer are
+registers, taken in the slot's first cycle. The written flag of a
+motion-field unit is read beside its record. A read slot holds a request
+for at least two cycles, because the direction of C0 is known only when its
+record returns.
+
+==================  ==========================================================
+Memory              Users, highest priority first
+==================  ==========================================================
+Motion-field bank   commit quad write, compressed readout, lane
+Line buffer         fetched record, commit left-column write, corner capture, lane
+Collocated window   fetched record, lane
+==================  ==========================================================
+
+C0 is read first, and C1 only when C0 is unusable or its record has
+``dir`` 0. The builder is told that a collocated record is available only
+when its ``dir`` is not 0. A neighbor inside a CU that was already read, or
+inside the last committed CU, is read again from its memory. The bypass
+that would skip such reads is not built.
+
+Motion field and bank hash
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The motion field holds the 1,024 units of the CTU in four
+``kitwe_sram_256x128``. Unit ``(x, y)`` lies in bank ``mf_bank(x, y)`` at
+address ``{y[4:1], x[4:1]}``. The bank is ``{high, low}`` with
+
+* ``low = x[0] xor parity(x and 11010) xor parity(y and 00010)``
+* ``high = y[0] xor parity(x and 00010) xor parity(y and 11100)``
+
+Bit 0 of x and y is left out of the masks, so every aligned 2x2 quad falls
+in four banks and the bank and address together are one-to-one. The masks
+were chosen by enumerating every CU shape and position of a 128x128 CTU (see
+Verification plan).
+
+Fetch engine
+~~~~~~~~~~~~
+
+The fetch engine works one CTU ahead. The next CTU of CTU ``(r, c)`` is
+``(r, c + 1)``, or ``(r + 4, 0)`` after the last column if that row lies
+in the picture. A ``CTU_START`` for the CTU that was prefetched swaps the
+slots and keeps their records. Any other ``CTU_START`` starts a picture:
+the partition fetches the CTU's own line and collocated records first, and
+requests that need them wait. A ``CTU_START`` with bit 13 set (the first CTU
+of the partition in a picture) is always such a CTU, because prefetches
+never cross a picture, so the partition needs no separate decode of the bit.
+The first ``CTU_START`` after a reset is also one.
+
+Every line fetch has ``x`` 0, ``row`` one above the fetched CTU's row and the
+current parity. ``wait_col`` is min(column of that CTU + lag - 1, last
+column). Fetches are issued in this order:
+
+======  ===============================================  ==========================================
+Order   Fetch                                            Condition
+======  ===============================================  ==========================================
+1       own above-right, column c + 1, count 1           not prefetched, row > 0, c not last
+2       own above line, column c, count 32               not prefetched, row > 0
+3       next above-right, column of next + 1, count 1    next exists, its row > 0, not last column
+4       next above line, column of next, count 32        next exists, its row > 0
+======  ===============================================  ==========================================
+
+The next CTU's above line waits until the corner has been copied out of the
+slot that it overwrites. Collocated reads are issued in this order: the own
+CTU (only if not prefetched), the next CTU, then the CTU to the right of
+the next one. Only the first 16x16 column of that last read (records 0, 8,
+and so on to 56) is kept, in the right buffer, because it is the only part
+that a C0 position can reach. Each CTU is therefore read twice from the NoC.
+
+A bottom-line run is held only by this partition's outstanding fetch of the
+same column, one row up and in the same picture. A wider hold deadlocks a
+picture one or two CTUs wide (see Protocol models).
+
+Memory map
+~~~~~~~~~~
+
+The line buffer is two ``kitwe_sram_128x64`` on one address. The low one
+holds record bits 63:0 and the high one bits 119:64.
+
+=========  ===============================================================
+Address    Content
+=========  ===============================================================
+0 to 31    above slot 0, unit x
+32 to 63   above slot 1, unit x
+64 to 95   left slot 0, unit y
+96 to 127  left slot 1, unit y
+=========  ===============================================================
+
+The current CTU reads one above slot and one left slot. The prefetch fills
+the other above slot, and commits fill the other left slot with the records
+of unit column 31, or of the last unit column inside the picture.
+
+The collocated window is one ``kitwe_sram_128x64``. Addresses 0 to 63 hold
+slot 0 and 64 to 127 slot 1, each with the 64 compressed records of one CTU
+in record order. C0 in block column 8 reads the next CTU's slot once that
+slot is complete, and the right buffer before then.
+
+=================  =========================================================
+Register           Content
+=================  =========================================================
+``above_right``    unit 0 of column c + 1, row r - 1
+``next_right``     above-right record prefetched for the next CTU
+``above_left``     unit 31 of column c - 1, row r - 1, copied at ``CTU_START``
+``right_buffer``   records 0, 8, ... 56 of the CTU to the right of the next one
+``written``        1,024 flags, one per unit, cleared at ``CTU_START``
+=================  =========================================================
+
+Commit engine and compressed motion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bottom-line run of a commit is built when the commit is accepted, so
+the end-of-CTU run leaves the partition's output register in cycle 2. The
+bottom line is the last 4x4 row inside the picture, so a partial last CTU
+row writes one too. Bit 145 (``last``) of a run is set on every run of the
+picture's last CTU row and bit 146 (``last_col``) on every run of its last
+CTU column.
+
+When the end-of-CTU commit has written, the partition reads the top-left
+unit of each 16x16 block from the motion field, one a cycle in record
+order, compresses it over three register stages and sends it on ``cm_*``.
+``cm_addr`` is latched once for the CTU. A block outside the picture, or an
+intra or IBC block, is sent as 0.
 
 Candidate lists
 ---------------
@@ -161,3 +392,926 @@ Each lane holds a five-entry history table. A commit with ``history`` set
 appends its record: an entry with the same motion and the same ``ibc`` flag
 is removed first, else the oldest entry is dropped when the table is full.
 A ``CTU_START`` with column 0 empties the table.
+
+Candidate list builder
+----------------------
+
+The lane's ``kitwe_cand_list`` takes a request with its five spatial records
+and its chosen collocated record in one cycle and returns the 648-bit set
+exactly ``CAND_LATENCY`` (5) cycles later. It accepts a request in every
+cycle, so it never stalls the lane. The lane's history table lives inside
+it.
+
+=====  ========================  ==============================================================
+Cycle  Register at its end       Work
+=====  ========================  ==============================================================
+0      request, neighbors,       Capture the inputs, the factor of the AMVP list and
+       history snapshot          reference, and the history table with last cycle's update.
+1      pruned sources            Classify neighbors, compare the spatial pruning pairs and
+                                 every history entry against A1 and B1, find the AMVP A and B
+                                 groups and the two newest matching history entries, check
+                                 the CU shape. Select the collocated vectors and form the
+                                 Booth partial products of the six scaled components.
+2      merge slots, AMVP order   Count the candidates, place each source in its slot, number
+                                 the zero candidates, mark the temporal and pairwise slots.
+                                 Drop AMVP B when it equals A. Sum the partial products with
+                                 the rounding bias.
+3      scaled vectors            Shift each product by its exponent and clip it to 18 bits.
+4      candidate set             Insert the temporal candidate and predictor, form the
+                                 pairwise average of candidates 0 and 1, register the set.
+=====  ========================  ==============================================================
+
+Only the valid bits and the history entry valid bits are reset. A reset
+drops every request in flight and empties the history table.
+
+History timing
+~~~~~~~~~~~~~~
+
+A history clear or append in cycle t is registered at the end of cycle t
+and applied to the table at the end of cycle t + 1. A request captured at
+the end of cycle t + 1 sees the update, and one captured at the end of
+cycle t does not. When both come together, the table is emptied first and
+the record becomes its only entry. Entries are stored with the fields of an
+unused list cleared, so "same motion" is a plain compare of vectors,
+references and ``dir``.
+
+Temporal scaling
+~~~~~~~~~~~~~~~~
+
+A restored component is ``m << k``, with ``m`` a 7-bit signed significand
+and ``k`` from 0 to 14. The product with the 13-bit factor is formed as
+``f * m`` and shifted afterwards, which is exact and much smaller than a 13
+by 18 multiply. The rounding of section "Temporal candidate" is folded in
+before the shift:
+
+``(f * m * 2^k + 127 + n) >> 8 = (f * m + ((127 + n) >> k)) >> (8 - k)``
+for ``k < 8``, and ``f * m << (k - 8)`` otherwise, where ``n`` is 1 for a
+negative product. The clip is detected from the product and ``k`` beside
+the shift.
+
+Where the rules leave room
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder and the reference model settle these points alike:
+
+* A neighbor takes part in a pruning compare whenever it is a regular
+  source, even if it was itself pruned. A1 that equals B1 still prunes A0.
+* History candidates copy ``bcw`` and ``hpel`` like spatial ones.
+* Block vectors are compared on ``mv0`` alone. IBC history entries may fill
+  the IBC list up to six candidates.
+* Zero candidates of the IBC list have ``dir`` 0. The rule that IBC
+  candidates have ``dir`` 1 holds for candidates with a source.
+* A restored component can reach 2^17 (a component of 130,048 or more
+  rounds up), outside the 18-bit range. Scaling works on the full value, so
+  such a component at a factor of 256 clips to 131,071.
+* The reference indices of the collocated record are not used.
+* A request whose ``w`` or ``h`` code is above 5, whose area is below 32
+  samples, or which leaves the CTU or the picture gets a set of zero words,
+  with every ``dir`` 0 and both predictors zero. The lane marks a CU that
+  leaves the picture, because the builder cannot see the picture size.
+* The scale factors must stay stable from a request's cycle 0 to cycle 5.
+  The configuration rule above guarantees this.
+
+Top
+---
+
+The top holds the four partitions, the line store with its crossbar and
+scoreboard (``u_line_store``), the NoC port (``u_noc_port``) and four reset
+synchronizers. The ``enc{k}_*`` ports connect straight to ``u_part{k}``.
+Every signal between a partition and the top is registered on the top side
+as well. A channel from a partition lands in a two-entry receive queue
+whose ready is a flip-flop, and every output to a partition comes from a
+flip-flop.
+
+Line store and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The line store holds 1,920 records in eight ``fakeram_256x128`` banks. CTU
+column ``c`` lives in bank ``c mod 8`` at address ``(c div 8) * 32 + x``.
+Columns 60 to 63 are not valid.
+
+Each port has its own run queue and fetch queue, and each is served in
+order. A run never waits behind a fetch of its port, or the other way
+round, because a shared in-order queue deadlocks the four ports in a ring
+(see Protocol models).
+
+Runs. The head of a run queue is offered to the bank of its column. Each
+bank has one run slot and a round-robin arbiter over the four ports. A run
+is accepted when it enters an empty slot, and the slot then writes one
+record a cycle from ``x`` to ``x + count - 1``. A run of count 0 only
+advances the scoreboard. Because the slot takes a run only when empty,
+every earlier run of that bank has finished writing when an end run is
+accepted.
+
+Fetches. The head of a fetch queue moves into the port's active fetch
+register when that register is empty, so a port's next fetch starts only
+after its previous one has issued its last read. The active fetch waits
+until the scoreboard releases it, then asks its bank for one record at a
+time. Each bank arbitrates the ports' reads round-robin. When a write of
+the run in the slot and a read both wait, the bank alternates between them.
+
+A read of record ``x`` is held while the run in the slot of that bank
+writes the same column and has not yet written ``x``. The check is made for
+every record at its own read, so a read is granted as soon as its record is
+written while the run goes on with the rest. Runs still in a queue do not
+hold reads, because the scoreboard rule already orders a fetch after every
+run that it reads. Every read has a fixed latency, so records return on
+``ls_data`` in grant order, at most one a cycle per port.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard holds, for each of the 60 columns, the last row committed
+(6 bits), the picture parity and a last-row flag. A core reset sets every
+column to row 63, parity 1 and the flag set, which reads as the last row of
+an odd picture. The first picture after a core reset must therefore have
+parity 0.
+
+A column advances in the first slot cycle of a run with ``end`` set, and
+then shows that run's row, parity and ``last`` bit. The end run of the last
+row's last column (``last`` and ``last_col`` both set) also advances every
+column to its right, because a wider picture that follows must find its
+row-0 rule met in columns that this picture never wrote.
+
+=====================  ========================================================================
+Request                Released when column ``wait_col`` (fetch) or ``column`` (run) shows
+=====================  ========================================================================
+fetch                  exactly the fetch's ``row`` with the same parity
+run of row 0           the other parity with the last-row flag set
+run of any other row   not held
+=====================  ========================================================================
+
+The fetch compare is an exact match. The reset state shows row 63 of an odd
+picture, and a later row of the fetch's own picture cannot be shown while
+the row that fetches still waits, so "equal or later" would only admit
+wrong matches. Both checks are registered. A row-0 run is therefore
+accepted one cycle later than other runs, and once its check has passed it
+stays passed, because only that run can move its column on.
+
+Line handoff
+~~~~~~~~~~~~
+
+The specification's limit of 10 cycles counts from the last bottom-line
+record committed at one port to the first read of it granted to the core
+below, without contention. The table follows an end-of-CTU commit of row
+``r`` at partition ``k`` whose line is awaited by a fetch of partition
+``k + 1``.
+
+=====  ========================================================  =======
+Cycle  Event                                                     Row 0
+=====  ========================================================  =======
+0      end-of-CTU commit accepted at partition ``k``             0
+2      run leaves the partition's output register                2
+3      run at the head of the top's run queue                    3
+4      run accepted into the bank slot, scoreboard written       5
+5      waiting fetch of partition ``k + 1`` released             6
+6      first read granted                                        7
+=====  ========================================================  =======
+
+The last column is for an end run of CTU row 0, which waits one more
+cycle for the registered row-0 check. Cycles 0 to 2 are the partition's,
+by construction. Cycles 3 to 6 were
+measured in a directed simulation of the line store alone, which is not
+part of the project's testbench. The pipeline model proves 2 cycles from
+acceptance to grant without contention. At lag 2 the released fetch is the
+above-right fetch of the run's own column, so the first read granted is a
+record of that column, held by the per-record check until the run has
+written it. The testbench measures a longer interval at the ports (see
+Verification plan).
+
+NoC port
+~~~~~~~~
+
+The NoC port is an AXI4 master on ``noc_clk`` with ID 0 and 64-beat INCR
+bursts of 8 bytes, one burst per CTU at ``base + (row * CTUs per row +
+column) * 512``. Its core side and NoC side share two ``fakeregfile_128x64``
+data buffers, a four-entry command FIFO (core to NoC) and a four-entry
+response FIFO (NoC to core). The two small FIFOs are flip-flop FIFOs with
+Gray-coded pointers through two-stage synchronizers. Each data buffer is two
+64-word burst slots owned by the core side. A slot's words are all written
+before the command or response that hands the slot over is pushed, so the
+pointers of the small FIFOs order every access to the data buffers.
+
+Writes. The core side takes compressed records from the partitions
+round-robin by burst. Once it accepts the first record of a partition it
+takes only that partition's records until ``cm_last``. Each burst fills a
+free write slot and is handed to the NoC side only when all 64 words are
+in. The NoC side issues AW, streams the slot and returns the slot number
+with the write response. Only then is the slot freed, so a burst lost to a
+NoC reset can be sent again from the same words.
+
+Reads. The core side accepts a collocated read round-robin when a read slot
+is free and hands it to the NoC side as a command. The NoC side issues AR
+and writes the 64 beats into the slot, then returns a response. The core
+side delivers the slot on that partition's ``col_data``, one record a cycle.
+Slots are delivered in the order their reads were accepted, and only when
+complete, so a partition never sees part of a burst.
+
+Order. The core side sends commands in acceptance order, except that a
+waiting write goes before a waiting read. The NoC side issues a read only
+when no write is in flight, so a read is issued only after every earlier
+write has its response. A write accepted after a read may be issued before
+that read's data arrives. At most two reads and two writes are in flight.
+
+Sizes and margins
+-----------------
+
+================================  ===========================================  ==================
+Item                              Derivation                                   Value
+================================  ===========================================  ==================
+CTU columns in an 8K picture      7,680 / 128                                  60
+CTU rows in an 8K picture         4,320 / 128, the last row 96 lines           34
+Line store records                60 columns x 32 units                        1,920 of 2,048
+Motion field                      32 x 32 units in four banks of 256           1,024
+Commit write time of a CTU        1,024 units at four a cycle                  256 cycles
+Core time per CTU                 45 cycles x 1,024 units                      46,080 cycles
+NoC traffic per CTU               two 512-byte reads and one 512-byte write    1,536 bytes
+NoC load of one cluster           1,536 x 2,040 CTUs x 60 pictures per second  188 MB/s
+NoC port capacity                 8 bytes x 1.00 GHz                           8 GB/s (2.3% used)
+Candidate latency                 pipeline table, four line-buffer reads       12 cycles (limit 12)
+Line handoff, crossbar            handoff table                                6 cycles (limit 10)
+Core-edge pins of a partition     66 request, 650 response, 130 commit         846
+================================  ===========================================  ==================
+
+A burst of 512 bytes at a 512-byte aligned address never crosses a 4 KB
+boundary.
+
+Clocks, resets and test
+-----------------------
+
+============  ==================  =========================  ====================================================
+Clock         Period              Uncertainty (setup, hold)  Domain
+============  ==================  =========================  ====================================================
+``core_clk``  714 ps (1.40 GHz)   25 ps, 8 ps                partitions, line store, scoreboard, crossbar,
+                                                             core side of the NoC port
+``noc_clk``   1,000 ps            30 ps, 8 ps                AXI4 master, NoC side of the NoC port
+============  ==================  =========================  ====================================================
+
+The clocks are asynchronous. In shift mode both clock ports run at 100 MHz
+with ``scan_en`` and ``test_mode`` at 1.
+
+Resets
+~~~~~~
+
+Each clock has its own asynchronous active-low reset, ``core_rst_n`` and
+``noc_rst_n``. Each is synchronized into both clocks
+(``u_core_reset_sync``, ``u_core_reset_sync_noc``, ``u_noc_reset_sync``,
+``u_noc_reset_sync_core``), asserting at once and releasing on the second
+edge. Their registers are ``sync_stage0`` and ``sync_stage1``. Every other
+flip-flop is reset synchronously, because ASAP7 has no scan flip-flop with
+an asynchronous reset. In test mode each synchronizer passes its reset pin
+through. Both clocks must run while either reset is asserted.
+
+The top registers the core reset once more next to each partition, and the
+partition registers it again for its internal fan-out. Its port ready and
+valid flops take the partition's reset pin directly. The core ports
+therefore refuse transfers from the third rising ``core_clk`` edge after
+``core_rst_n`` falls. A transfer at either of the two edges before that is
+lost with the reset. The ports stay refused in the first cycle after
+``core_rst_n`` rises and open a few cycles later, once the release has
+passed the synchronizer, the top's register and the partition's own reset
+register. The AXI master's valid
+and ready outputs are low after the first ``noc_clk`` edge that follows the
+fall of ``noc_rst_n``.
+
+The two sides of the NoC port agree on a link state before either moves a
+command or response. The core side drops its request when it is reset or
+sees the NoC reset, clears its FIFO pointers, and raises the request again
+only once the NoC side's acknowledge is low. The NoC side acknowledges when
+it sees the request while the core reset is not asserted. When it sees the
+request drop or the core reset, it issues nothing new, completes every
+burst it has already issued, and only then drops its acknowledge and clears
+its pointers. Either reset therefore clears both FIFOs, and neither side
+moves a transfer until both sides are out of reset and every issued burst
+has finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Ports
+     - ``core_rst_n`` alone
+     - ``noc_rst_n`` alone
+     - Both
+   * - ``enc{k}_*``
+     - partitions reset, ports refuse as above
+     - not affected
+     - as core reset
+   * - ``ls_*`` (internal)
+     - ready and valid low, scoreboard reset
+     - not affected
+     - as core reset
+   * - ``col_req_ready``, ``cm_ready`` (internal)
+     - low until the link is up
+     - low until the link is up
+     - low until the link is up
+   * - ``col_data_valid`` (internal)
+     - low, pending reads dropped
+     - a complete slot goes on being delivered
+     - low
+   * - ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``
+     - bursts already issued complete, nothing new until the link is up
+     - low during the reset, then every read and write without a response
+       is issued again, writes first
+     - low
+   * - ``m_axi_rready``, ``m_axi_bready``
+     - high until every issued burst has drained, beats and responses
+       discarded
+     - low during the reset
+     - low
+
+After a core reset the configuration is back at its reset values, the
+written flags are clear, the scoreboard shows the last row of an odd
+picture, and the next ``CTU_START`` starts a picture of parity 0. The cores
+must send ``PICTURE``, ``COL_BASE``, ``OUT_BASE``, ``LAG`` and ``SCALE``
+again before it. Compressed records of a burst not yet sent, and collocated
+records not yet delivered, are lost with the core reset. A core reset alone
+leaves the NoC side draining, so ``col_req_ready`` and ``cm_ready`` stay low
+as long as the NoC takes to finish those bursts.
+
+After a NoC reset alone the core side reissues every collocated read and
+compressed-motion write that has no response. A write that had landed is
+then written a second time with the same data. ``noc_rst_n`` must be
+asserted only together with the reset of the NoC port that the block
+connects to, because AXI resets both ends of a link at once and a NoC that
+kept its state would answer bursts that the master no longer tracks.
+
+Each reset must be asserted for at least 16 ns with both clocks running,
+which is 16 cycles of ``noc_clk`` and 22 of ``core_clk``. The longest reset
+path inside one clock is three flip-flops (the synchronizer, the top's
+register and the partition's register). The copy of ``core_rst_n`` that
+steers the NoC side passes two synchronizer stages in ``noc_clk`` and two
+more before the link state. The link handshake does not depend on the
+length, because each side waits for the other's acknowledge.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The scale-factor bank of each partition, which loads only on ``SCALE``
+packets, runs on a gated clock. The gate is the kit's ICG cell behind the
+``kitwe_clock_gate`` wrapper, with its test enable driven by ``scan_en`` so
+that the bank shifts in scan mode. Other registers use load enables, which
+synthesis does not turn into clock gates in this build.
+
+Scan is full, and chains never mix clocks. Flip-flops are swapped for scan
+flip-flops of the same threshold after the floorplan, and chains are
+stitched by location after the first global placement. The first stages of
+all two-stage synchronizers are left out of the chains. The scan flip-flop
+has only an inverting output, so every chain inverts at each stage.
+
+=========  ==============  ================  ===========================
+Level      Chains          Clock             Flip-flops per chain
+=========  ==============  ================  ===========================
+Partition  8               core_clk          1,673
+Top        3 (32 to 34)    core_clk          2,546
+Top        1 (35)          noc_clk           393
+=========  ==============  ================  ===========================
+
+Flip-flop counts per chain are from the placement run "Two lanes against
+one" and change with each synthesis.
+
+Floorplan
+---------
+
+Each level's floorplan is derived from the data flow and the measured cell
+area, and is recomputed at each synthesis. Figures below are from the
+one-lane placement (run "Two lanes against one") and rest on typical-only
+SRAM views, so they are estimates. No level has been routed yet.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is 337 rows high (90.99 um), which leaves the 84 um
+motion-field banks 7 um for the core-side pin escapes. Its width is the
+synthesized cell area plus the SRAM area, divided by the 63% utilization
+and by the height, rounded up to 0.432 um so that the M3, M5 and site grids
+line up at the corners.
+
+===========================  ===================  ========================  ========================
+Quantity                     Planned (two lanes)  Two lanes, synthesized    One lane, synthesized
+===========================  ===================  ========================  ========================
+Cells                        56,000               86,744                    50,933
+Cell area                    8,400 um2            13,312 um2                7,800 um2
+SRAM area (4 + 3 macros)     6,701 um2            6,701 um2                 6,701 um2
+Outline at 63%               265 x 91 um          349.49 x 90.99 um         253.15 x 90.99 um
+===========================  ===================  ========================  ========================
+
+For one lane, (7,800 + 6,701) / 0.63 / 90.99 gives 252.97 um, rounded up to
+586 steps of 0.432 um. With scan flip-flops, taps and repair buffers the
+placed utilization is 67.6%. The floorplan check accepts 61% to 70%,
+because the scan swap alone adds about four points.
+
+The data flows from the core edge (north in R0) to the inner edge (south):
+
+* The four ``fakeram_256x128`` motion-field banks stand upright in pairs at
+  the two short ends. The outer bank of each pair is flush with the core
+  edge, and a 10 um channel without rows separates it from the inner bank
+  so that the outer bank's pins can be reached. The west pair is mirrored
+  (MY), so every bank's pin edge faces the middle.
+* The two line-buffer SRAMs (``u_line_low``, ``u_line_high``) and the
+  collocated window (``u_collocated``) stand upright on the inner edge at
+  its middle. The ``ls_*`` pins lie in a 30 um gap between the first two.
+  The clock pin is at the middle of a second 30 um gap, with the ``col_*``
+  pins west of it and the ``cm_*``, reset and test pins east of it.
+* Every macro has a 2 um keep-out. Taps are placed every 25 um, and row
+  pieces under 14 um are dropped.
+
+===================================  =====  =============  ==========  =======
+Pin group                            Pins   Edge           Span        Pitch
+===================================  =====  =============  ==========  =======
+``req_*``, ``rsp_*``, ``cmt_*``      846    core (north)   full width  0.30 um
+``ls_*``                             301    inner (south)  30 um       0.10 um
+``col_*``                            107    inner (south)  14.5 um     0.14 um
+``cm_*``, reset, test                126    inner (south)  14.5 um     0.12 um
+``core_clk``                         1      inner (south)  middle
+===================================  =====  =============  ==========  =======
+
+Consecutive pins alternate between M3 and M5. On the core edge the first half of
+the lanes lies west of the commit port and the rest east of it, so with one
+lane the commit port follows lane 0, each in bit order. The 648-bit response
+leaves through the partition's own core edge, and only the narrow bank
+traffic crosses into the band.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The die is two partitions and a channel wide and two partitions and the
+middle band high, 517.97 x 271.08 um with the current partition.
+
+* ``u_part0`` and ``u_part1`` abut the north edge, west and east, in R0.
+  ``u_part2`` and ``u_part3`` abut the south edge, mirrored about the x axis
+  (MX) so that their core pins face south.
+* The channel between the two partitions of an edge is 11.664 um (27 steps
+  of 0.432 um, under the 12 um limit). It has no rows and carries the
+  ``core_clk`` trunk from its pin at the middle of the north edge.
+* The middle band is 330 rows (89.10 um) high. The eight line-store banks
+  stand upright in four pairs, each pair facing a 30 um channel that holds
+  the crossbar stage of both banks. The scoreboard lies between the two
+  middle pairs.
+* A 30 um zone at the west end of the band holds the NoC port, with both
+  ``fakeregfile_128x64`` upright and their pins toward the AXI pins.
+* Each ``enc{k}_`` pin sits on the die edge at the position and layer of the
+  partition pin that it feeds, so the two meet by abutment.
+* The AXI pins, ``noc_clk`` and ``noc_rst_n`` (276 pins) are spread over the
+  west edge of the band on M4 and M6. The 74 test pins are on the east edge
+  of the band.
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. M1 carries
+cell pins and rails, and M8 and M9 carry power only.
+
+Clock tree
+----------
+
+The ``core_clk`` insertion delay must stay at or below 650 ps to every
+flip-flop and SRAM clock pin through both levels. The budget is 250 ps from
+the ``core_clk`` pin to each partition's clock pin and 330 ps inside the
+partition, which leaves 70 ps. The trunk runs down the north channel to the
+band, where it feeds the band's register tree and the four partition clock
+pins at the middle of each inner edge. SRAM clock pins join the register
+tree. ``noc_clk`` enters at the west edge of the band next to the NoC port.
+
+The core-port registers of each partition are balanced to between 620 and
+650 ps, close to the cores' own 650 ps. Port registers clocked well before
+the cores would change their outputs before the cores capture them, and a
+faster tree takes time from the inputs. The other boundary registers sit
+within 30 ps of the partition's mean arrival, and the top's own registers
+and SRAMs are balanced to the partitions' mean arrival.
+
+The clock tree is not part of the flow yet, so none of these rules has been
+met by a built tree. One trial of the partition's clock script on the
+one-lane placement (run "Clock tree trial") gave a register latency of
+246.8 to 305.6 ps inside the partition at the slow corner, mean 272.5 ps,
+on placement parasitics. In that trial the SRAM clock pins were left on a
+separate macro tree and the port-register rule was not applied.
+
+Power grid
+----------
+
+=====  =================  ==========  ==========  =================================
+Layer  Use                Width       Pitch       Level
+=====  =================  ==========  ==========  =================================
+M1     rails              0.018 um    0.54 um     both
+M2     rails              0.018 um    0.54 um     both
+M5     straps             0.12 um     5.4 um      both (top: band only)
+M6     straps, pins       0.288 um    5.4 um      both (partition supply pins)
+M7     straps             0.544 um    10.8 um     top
+M8     mesh               1.6 um      25 um       top
+M9     mesh               1.6 um      25 um       top
+=====  =================  ==========  ==========  =================================
+
+The SRAM supply pins are horizontal M4 stripes joined to the M5 straps that
+cross them. The top reaches each partition's M6 strap pins from its M7
+straps. The M6 to M7 vias are spaced 0.34 um by 0.08 um and the M8 to M9
+vias 0.114 um, because the default via arrays break the kit's spacing
+rules. VDD and VSS alternate on M9, so each rail has a strap every 50 um,
+under the bump sites. Each bump is modelled as the points on the straps
+under a 16 um pad.
+
+The 3% static drop at SS is shared out as 0.6% inside a partition and 2.4%
+from the bumps to the partition pins and the top's own cells, because the
+two drops add. SRAM power alone is 186 mW (132 mW in the partitions, 54 mW
+at the top). If the top misses its share, the bump pitch is tightened
+before the grid is frozen, because the ECO may not change the grid. No IR
+analysis has been run yet.
+
+Timing constraints
+------------------
+
+Each level has a functional and a shift constraint file, in ps and fF.
+
+=====================  ===========================================================
+Item                   Setting
+=====================  ===========================================================
+Derates                0.95 early and 1.05 late on cells and nets
+SRAM derates           0.90 early and 1.10 late, because the SRAM views are typical only
+Drivers                ``BUFx4_ASAP7_75t_R`` on every input, clocks included
+Loads                  4 fF on every output
+Test pins              func: ``scan_en`` = 0, ``test_mode`` = 0, shift: both 1
+=====================  ===========================================================
+
+Port delays count from the mean clock arrival at the registers, so the
+files are read again once the tree is built. Every minimum delay is 0.
+
+=============================  ======  =========  =============  ========================================
+Ports                          Mode    Clock      In / out (ps)  Reason
+=============================  ======  =========  =============  ========================================
+``enc*``, core side            func    core_clk   290 / 290      specification, the cores abut
+``m_axi_*``                    func    noc_clk    500 / 500      specification
+``ls_*``, ``col_*``, ``cm_*``  func    core_clk   400 / 400      shared boundary budget, see below
+partition ``core_rst_n``       func    core_clk   150 in         registered by the top next to the pin
+``scan_in``, ``scan_out``      func    own clock  50 / 50        wires inside only, shift mode times them
+``scan_in``, ``scan_out``      shift   own clock  3,000 / 3,000  30% of the shift period
+=============================  ======  =========  =============  ========================================
+
+The boundary between a partition and the top is registered on both sides,
+so the 689 ps left after uncertainty are shared between the two registers.
+The top gets 400 ps because its wire runs from a crossbar channel in the
+band to the partition's inner edge, up to about 180 um. The partition keeps
+289 ps for clock to output, its short wire and setup, because its port
+registers sit next to their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Exception
+     - Level, mode
+     - Reason
+   * - false path to ``scan_out``
+     - both, func
+     - ``scan_out`` is don't-care in functional use.
+   * - max delay 714 ps and hold false path from ``core_rst_n`` and
+       ``noc_rst_n`` to the synchronizers' reset pins
+     - top, both
+     - The resets are asynchronous. They are bounded to the shorter period,
+       and the synchronizer absorbs the release.
+   * - max delay 714 ps and hold false path from each clock to
+       ``*sync_stage0*/D`` in the other clock
+     - top, both
+     - Gray pointers cross only into a first stage, and the bits of a
+       pointer must land within one receiving cycle.
+   * - max delay 714 ps and hold false path from the flip-flop FIFO entries
+       to the other clock
+     - top, both
+     - An entry is read on the other clock only after its pointer has
+       crossed, so its data must land no later than the pointer.
+
+No clock groups are set, so every other path between the clocks stays
+timed and shows as a violation if the RTL adds one.
+
+Protocol models
+---------------
+
+The line-store protocol was model-checked in Murphi before its RTL, in two
+models under ``formal/``. ``line_store_messages.m`` holds the messages
+between the four partitions, the crossbar and the scoreboard, without
+cycle timing. ``crossbar_pipeline.m`` holds the crossbar and scoreboard
+pipeline cycle by cycle. You run both with ``make model``, outside CI. It
+needs the Rumur checker, compiles the generated C with ``-O2 -mcx16`` and
+stops each check after five minutes. Each variant, its size and its
+expected result are set on the command line of ``formal/run_model.sh``. A
+variant that should pass must end without error, and a variant that should
+fail passes only when the checker reports the expected error.
+
+Message model
+~~~~~~~~~~~~~
+
+Each partition runs its rows in order. At each CTU start it issues the
+fetches of the next CTU, the first row of a picture also fetches its own
+first CTU, and during the last CTU of a row the partition prefetches the
+first CTU of its next row in the same picture. The core commits each CTU's
+bottom line as one or two runs, the last with ``end`` set, either after
+waiting for its above line or at once (an intra CTU). Both choices are
+explored. Fetches, runs and the scoreboard follow the rules of section Top.
+
+The model checks:
+
+* Ownership. A run writes a record only if it holds the line of the row
+  above in the same picture, or for row 0 the last row of the previous
+  picture.
+* Data. Every record read by a fetch for row ``r`` holds row ``r - 1`` of
+  the same picture.
+* Order. A run of row ``r`` to column ``c`` is written only after the
+  partition's fetch of row ``r - 1`` at column ``c`` has returned.
+* Unexpected messages. An end run must find its column showing the row
+  above, and a waiting fetch must never see its wait column past its row.
+* Deadlock. Every state but the final one has a move, and the final state
+  holds the last row of the last picture in every column.
+
+=======  ==============================================================  ===================
+Variant  Rule                                                            Expected result
+=======  ==============================================================  ===================
+0        separate run and fetch channels, run hold, row-0 rule (built)   pass
+1        one in-order channel per port                                   deadlock
+2        as 0 without the row-0 rule                                     ownership error
+3        as 0, runs held on any pending fetch of their column            deadlock
+4        as 1 without the next-row prefetch                              pass
+=======  ==============================================================  ===================
+
+The design variant passes at 1, 2, 3, 4 and 6 columns, lags 2 and 3, and
+2, 5 and 6 rows, with two pictures and two records per column. Six rows is
+the smallest picture in which the row-0 rule matters.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps ``core_clk`` one cycle per rule. Port 0 writes
+row 0, port 1 reads row 0 and writes row 1, and port 2 reads row 1 and
+writes row 2. It has the partition's output registers, the top's input
+registers, the registered scoreboard compare, one grant per bank per cycle,
+one run per bank granted only to an idle write engine, in-order fetches per
+port and a two-register return path. A fetch is granted beside a run of its
+column only when the run has written every record of the fetch that it
+covers. It checks
+data, ownership, return order, deadlock, the final line contents and the
+handoff, which counts the cycles from an end run's grant to the grant of a
+fetch that was waiting for it. Where the table gives a failing bound, a run
+with that bound fails, so the passing bound is tight. The results below
+are from ``make model`` on this build.
+
+=====================  =====  =======  =====  =======  ===  =====  =====================
+Run                    Ports  Columns  Banks  Records  Lag  Bound  Result
+=====================  =====  =======  =====  =======  ===  =====  =====================
+pipeline               3      3        2      4        2    7      pass (6 fails)
+pipeline_banks3        3      3        3      4        2    3      pass (2 fails)
+pipeline_record2       3      3        2      2        2    3      pass (2 fails)
+pipeline_lag3          3      3        3      4        3    2      pass
+pipeline_col1          2      1        1      4        2    4      pass (3 fails)
+read passes run        3      3        2      4        2    7      data error, expected
+=====================  =====  =======  =====  =======  ===  =====  =====================
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The in-order port deadlocks. A partition that prefetches the first CTU of
+its next row during the last CTU of row ``r`` waits for row ``r + 3``,
+while its runs of row ``r`` queue behind that fetch. The four ports then
+wait in a ring. The model found this at 3 columns and lag 2 and at 6
+columns and lag 3, and the in-order port passes without the next-row
+prefetch. No width is known at which it is safe, so runs and fetches travel
+on separate channels.
+
+The run hold must be keyed to the run's own above line, the fetch of row
+``r - 1`` at column ``c``. A hold on any pending fetch of column ``c``
+deadlocks pictures one or two CTUs wide.
+
+Without the row-0 rule, core 0 writes row 0 of the next picture over row
+4's line before core 1 has fetched it for row 5.
+
+The scoreboard can show a row whose records are not all written yet,
+because an end run advances it when granted while the expansion pauses for
+reads. The early grant must therefore check every record of a fetch against
+the run in progress, not only the first.
+
+In a picture one CTU wide the released fetch reads the run's own column at
+once and waits for its last record, so the handoff from the commit port is
+``4 + max(2, n)`` cycles for an end run of ``n`` records, 36 cycles for a
+128-wide last CU. This misses the 10-cycle limit for ``n`` above 6. Pictures
+wider than one CTU read the other column first. Without contention the
+handoff from end-run grant to first read is 2 cycles. It grows when the
+port's own previous fetch is still reading or another port's read takes
+the bank, by up to 32 cycles at full size, so the 10-cycle limit holds only
+without contention, as the specification states.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model has no timing and no round-robin, so it covers every
+order but no latency. A fetch reads and returns in one step. Lines have two
+records, runs are one or two per CTU, and a zero-count end run is not
+modelled. Only two pictures run, so a fetch of picture ``p + 2`` meeting a
+scoreboard entry of picture ``p`` is not covered. The lag is fixed for a
+whole run. The left column, the corner register, the collocated path,
+resets, configuration packets and the marking of columns right of a
+picture's last one are outside the model.
+
+The pipeline model has one row per port, no next-row prefetch and no
+picture change, so the row-0 rule is met at reset only. It has three ports,
+because four ports at four records did not finish within the limit. Banks
+are shared by columns ``c`` and ``c + NBANK`` rather than ``c + 8``. Reads
+take the bank ahead of the write engine, where the RTL alternates the two.
+The model checks a fetch's records against the run once, at its first
+grant, where the RTL checks each record at its own read.
+The commit engine (cycles 0 to 2) is not modelled, and the registered ready
+of the boundary is simplified to a stage that frees in the same cycle.
+Bounds are proven only at the sizes in the table.
+
+Counterexamples as testbench scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample is kept in ``build/model/NAME.log``. The design must
+pass each scenario below. None of them is a run of the testbench yet, so
+they are listed as uncovered under Verification plan.
+
+* In-order port deadlock. A picture 384 samples wide and 768 high (3 by 6
+  CTUs), lag 2. Core 0 commits row 0 with intra CUs at full rate and sends
+  its ``CTU_START`` for CTU 2 at once, while cores 1 to 3 start together.
+  Row 0's runs to column 2 must be accepted while core 0's prefetch for row
+  4 waits, and all six rows must finish. The same at 768 samples and lag 3.
+* Run hold on the wrong fetch. A picture 256 samples wide with 6 CTU rows,
+  lag 2. Core 1 commits the last CTU of row 1 with intra CUs while its
+  prefetch for row 5 still waits. The run of row 1 to column 1 must leave,
+  and row 2 must proceed.
+* Row-0 rule. A picture 384 samples wide with 6 CTU rows, two pictures,
+  lag 2. Core 1 delays its ``CTU_START`` for row 5 while core 0 finishes
+  row 4 and starts the next picture at row 0 with intra CUs. Core 0's row-0
+  runs must wait until row 5 has committed each column, and row 5's above
+  candidates must come from row 4 of the first picture.
+* Read beside a run in progress. A picture 128 samples wide, with the last
+  CU of one CTU 128 wide and of the next 8 wide. Every above candidate of
+  the row below must match the motion that the row above committed.
+* Handoff under contention. Two partitions read the same bank at the moment
+  of a handoff. The figure is reported and not compared with the
+  uncontended limit.
+
+Verification plan
+-----------------
+
+The specification and the Python reference model in ``model/`` come before
+the RTL. The self-checking testbench ``kitwe_mvx_tb`` is written from the
+Kitwe-MVX interface and this page and never looks inside ``dut``. The
+partition has no bench of its own and is tested where it stands
+(``dut.u_part0``).
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``kitwe_model.py`` builds every candidate set by section "Candidate lists"
+and packs every word as the interface gives it. ``gen_cases.py`` writes the
+testbench vectors under ``tests/cases/`` and replays them through a fresh
+model.
+
+``bank_hash.py`` enumerates the 6,897 CU shapes and positions that QT, BT
+and TT splits of a 128x128 CTU reach and scores all 65,536 hashes of the
+package's form. The busiest bank is the largest number of in-CTU neighbor
+reads that one CU puts on one bank.
+
+================  ===============================  ============  =====  ===========  ===========================
+Hash              Masks (x0 by x, x0 by y,         Mean busiest  Worst  3 on a bank  Reads per bank (0 1 2 3)
+                  y0 by x, y0 by y)
+================  ===============================  ============  =====  ===========  ===========================
+plain {y0, x0}    00000 00000 00000 00000          2.713         3      84.9%        4859 7470 7470 10775
+``kitwe_pkg``     11010 00010 00010 11100          1.872         3      3.7%         7669 7643 7648 7614
+================  ===============================  ============  =====  ===========  ===========================
+
+The package's masks are the best found, tied only with the same masks with
+x and y swapped.
+
+``throughput.py`` replays the workload case and an edge-heavy mix through a
+cycle model of one partition at ``LANES`` = 1. It assumes a request every
+four cycles at most, two requests queued, one read per memory per cycle, no
+second read of a CU already read, C1 only when needed, and commits that
+write four units a cycle after the reads of earlier requests. With seed 20
+it gives 4.11 cycles per list for the workload and 4.07 for the edge-heavy
+mix, and 4.00 with the commit writes left out. The estimate sits above 4.0
+because the lane is held to its four-cycle spacing after every commit
+drains it. The RTL lane can take requests closer together, which is why the
+testbench measures less.
+
+Testbench
+~~~~~~~~~
+
+``core_clk`` runs at 0.714 ns and ``noc_clk`` at 1.000 ns from a phase taken
+from the seed, so the edges of the two clocks move against each other
+through every run. Every reset lasts exactly 16 ns. ``noc_rst_n`` always
+resets the NoC memory model with it. A reset in the middle of a run falls
+between 10% and 80% of a ``core_clk`` cycle and at least 30 ps from a
+rising ``noc_clk`` edge.
+
+Each core is driven from its op file. Requests go to their lane at once and
+in order, a commit or configuration packet is presented only when every
+earlier op of the core has been accepted, and a valid is held with its data
+until the transfer. With ``+stall`` every request and commit waits a random
+number of cycles, every ``rsp_ready`` is high on 65% of cycles, and the NoC
+model stalls each of its five channels at random.
+
+The testbench checks:
+
+* every candidate set against the next expected set of its core and lane,
+  printing the first six mismatches field by field
+* a set without a request, a set that changes or drops before
+  ``rsp_ready``, and an unknown ready or valid
+* refusal in reset: ``req_ready``, ``cmt_ready`` and ``rsp_valid`` low from
+  the third ``core_clk`` edge after ``core_rst_n`` falls, the AXI valids and
+  readies low from the second ``noc_clk`` edge after ``noc_rst_n`` falls,
+  and both again at the first edge after the reset rises
+* every AXI burst against the interface (ID, length, size, INCR, 512-byte
+  alignment, strobes, ``wlast``) and every valid held with stable payload
+* the final memory image against the model's
+* completion of every op, with a watchdog of 5,000 ``core_clk`` cycles
+  without a transfer and a time limit
+
+Case files that cannot be read or do not fit the build fail the run before
+it starts.
+
+Figures
+~~~~~~~
+
+``FIGURE cycles_per_list`` skips the first 10% of each lane's sets, takes
+the mean interval between later sets, and leaves out an interval that ends
+in a set whose request was waiting when an end-of-CTU commit of the row
+above was accepted, because the wavefront sets that interval.
+
+``FIGURE candidate_latency_cycles`` is the largest number of cycles from a
+request's acceptance to its set's ``rsp_valid`` over the uncontended
+requests of the ``latency`` run. A request is uncontended when nothing else
+of its core is outstanding or transferred meanwhile and its core has been
+quiet long enough before it.
+
+``FIGURE line_handoff_cycles`` can only use ports. It is the number of
+cycles from the acceptance of an end-of-CTU commit to the set of the
+waiting request in the row below, whose B0 is the above-right record, less
+that request's uncontended latency. It therefore contains the 32-record
+fetch of the neighboring column, the return path and the request pipeline
+as well as the crossbar handoff. ``FIGURE line_handoff_port_cycles`` is the
+interval before the subtraction.
+
+Runs and results
+~~~~~~~~~~~~~~~~
+
+The sign-off command runs the testbench once for each entry below. Every
+run ends with ``BENCH PASS`` on the RTL of this build.
+
+==================================================  =========  ===============================================================  ========
+Plusargs                                            Case       Drives and checks                                                Review
+==================================================  =========  ===============================================================  ========
+``+test=workload``                                  workload   every lane busy, no stalls, ``cycles_per_list``, activity         1, 3
+``+test=latency``                                   latency    isolated requests, handoffs after last CUs 8, 64, 128 wide       2, 3, 16
+``+test=edges``                                     edges      requests on the CTU top and left edges                           1
+``+test=order``                                     order      requests after overlapping commits, CTU and row starts           4, 15
+                                                               right after large end-of-CTU commits
+``+test=pictures``                                  pictures   three pictures (heights 200, 392, 520), fewer rows than cores,   5, 6
+                                                               their own bases, factors and lags
+``+test=stalls +seed=3``                            workload   random back-pressure and gaps on every channel                   1
+``+test=core_reset +seed=5``                        workload   ``core_rst_n`` alone mid-write and mid-read, rerun from the      6, 7
+                                                               first cycle after the reset
+``+test=noc_reset +seed=7``                         workload   ``noc_rst_n`` with the NoC model mid-read and mid-write          7, 8, 13
+``+test=both_resets +seed=11``                      order      both resets from a random start state, then in six successive    7
+                                                               ``core_clk`` and three ``noc_clk`` cycles of a transfer
+``+test=edges +stall +seed=13``                     edges      edge case under back-pressure                                    1
+``+test=pictures +stall +seed=17``                  pictures   picture changes under back-pressure                              5, 6
+``+test=core_reset +case=pictures +seed=19``        pictures   core reset, rerun starting a picture with temporal candidates    6, 7
+==================================================  =========  ===============================================================  ========
+
+The ``both_resets`` run also passes ``+verilator+rand+reset+2
++verilator+seed+11`` for the random start state. The review column names
+the case in the design review.
+
+==============================  ==============================  ===============  ========  =======
+Figure                          Run                             Measured         Limit     Status
+==============================  ==============================  ===============  ========  =======
+``cycles_per_list``             ``+test=workload``              3.904            4.0       met
+``cycles_per_list``             ``+test=stalls +seed=3``        4.038            none      reported
+``candidate_latency_cycles``    ``+test=latency``               12               12        met
+``line_handoff_cycles``         ``+test=latency``               51               10        miss
+==============================  ==============================  ===============  ========  =======
+
+The handoff limit counts from the last bottom-line record committed to the
+first read of it granted. The crossbar reaches that read in 6 cycles in the
+handoff table, and the pipeline model bounds acceptance to grant at 2
+cycles without contention, but the testbench cannot see the grant. Its
+51 cycles include the fetch of the neighboring column, the return path and
+the request pipeline, so the figure stays a listed miss against the limit.
+
+Scripts of the project check what the sign-off command does not measure: a
+scan shift through every chain, a four-state reset simulation in which no
+control output is unknown, utilization, channel width, SLVT share,
+insertion delay through both levels and flat timing across the hierarchy.
+
+Not covered
+~~~~~~~~~~~
+
+* The five model scenarios above are not runs of the testbench.
+* A handoff in a picture one CTU wide misses the 10-cycle limit by design
+  for a last CU wider than 24 samples (36 cycles for 128).
+* The testbench's reset check on the NoC side allows one edge, and refusal
+  at the first edge after ``noc_rst_n`` rises is checked only on the
+  master's side, because the NoC model has nothing to present then.
+* The uncontended-request rule judges contention at the ports of the
+  request's own core only, and a handoff whose request has no uncontended
+  twin subtracts the run's shortest latency, which overstates the handoff.
+* The order in which sets of different lanes leave is not checked, because
+  the interface leaves it free. With one lane there is none.
+* The read bypass for a neighbor inside a CU already read is not built.
+* The clock tree, routing, extraction, IR drop and the port-register
+  insertion rule have not been run.

@@ -27,11 +27,6 @@ check() {
   fi
 }
 
-# Expect a command to fail, for checks that must reject a bad input
-rejects() {
-  ! "$@"
-}
-
 # Check that the committed vectors are what the model writes
 check model python3 model/kitwe_model.py
 check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root build/ci/cases && diff -r -q --exclude=floorplan build/ci/cases tests/cases'
@@ -47,8 +42,8 @@ check flow make flow NUM="$threads"
 # Hold the placed designs to their constraints and floorplan
 check part_early signoff run signoff/kitwe_part.toml --early build/kitwe_part/placed.def -j "$threads" --out build/ci/part_early
 check top_early signoff run signoff/kitwe_mvx.toml --early build/kitwe_mvx/placed.def -j "$threads" --out build/ci/top_early
-check floorplan python3 scripts/check_floorplan.py
-check floorplan_rejects_bad_input rejects python3 scripts/check_floorplan.py --self-test-bad
+check floorplan make check-floorplan NUM="$threads"
+check floorplan_rejects_bad_input make check-floorplan-bad NUM="$threads"
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
