@@ -265,6 +265,7 @@ module kitwe_mvx_tb;
   int               sets_accepted [LANE_COUNT];
   int               sets_received [LANE_COUNT];
   bit               rsp_wait [LANE_COUNT];
+  int               rsp_hold [LANE_COUNT];
   logic [RSP_W-1:0] rsp_held [LANE_COUNT];
 
   // State of the core-side process
@@ -665,7 +666,16 @@ module kitwe_mvx_tb;
       for (int l = 0; l < LANES; l++) begin
         req_valid[k][l] <= lane_on[k][l];
         req_data[k][REQ_W*l +: REQ_W] <= lane_word[k][l];
-        rsp_ready[k][l] <= !stall || chance(65);
+        // Hold the lane's response back for a long stretch now and then, so that its queue fills up
+        if (stall && rsp_hold[k*LANES + l] == 0 && chance(2)) begin
+          rsp_hold[k*LANES + l] = 16 + (core_random % 32);
+        end
+        if (rsp_hold[k*LANES + l] > 0) begin
+          rsp_hold[k*LANES + l]--;
+          rsp_ready[k][l] <= 1'b0;
+        end else begin
+          rsp_ready[k][l] <= !stall || chance(65);
+        end
       end
       cmt_valid[k] <= commit_on[k];
       cmt_data[k] <= commit_word[k];
