@@ -645,6 +645,10 @@ def case_pictures(seed):
                 scale=scale_table((256, 192, 640), (-256, -768)), lag=2),
         Picture(264, 520, 0, col_base=0x06000, out_base=0x28000,
                 scale=scale_table((-128, 1024, 4095, -4096), (2048,)), lag=4),
+        Picture(264, 264, 1, col_base=0x18000, out_base=0x3C000,
+                scale=scale_table((256, 320), (-320,)), lag=2),
+        Picture(7680, 136, 0, col_base=0x08000, out_base=0x2C000,
+                scale=scale_table((256, -640), (512,)), lag=2),
     ]
     areas = [(picture.col_base, picture.rows() * picture.columns()) for picture in pictures]
     case = Case("pictures", seed, memory_image(rng, areas))
@@ -655,6 +659,7 @@ def case_pictures(seed):
                   f"{picture.rows()} rows, parity {picture.parity}, lag {picture.lag}, "
                   f"collocated base {picture.col_base:#x}, output base {picture.out_base:#x}")
     case.note("Picture 0 has two CTU rows: cores 2 and 3 start with picture 1.")
+    case.note("Picture 3 ends in a partial row of core 2, and picture 4 spans all 60 line-store columns.")
     return case
 
 

@@ -62,6 +62,7 @@ module kitwe_axi_slave_model #(
   logic [63:0] write_data [$];
   int          complete_bursts;
   int          responses_due;
+  int          response_hold;
   logic [31:0] rng;
 
   // Previous edge, for the handshake rules
@@ -120,6 +121,7 @@ module kitwe_axi_slave_model #(
       write_beat <= 0;
       complete_bursts <= 0;
       responses_due <= 0;
+      response_hold <= 0;
       awready <= 1'b0;
       wready <= 1'b0;
       arready <= 1'b0;
@@ -219,7 +221,13 @@ module kitwe_axi_slave_model #(
       // Respond to writes in order
       if (bvalid && bready)
         bvalid <= 1'b0;
-      if ((!bvalid || bready) && due != 0 && !(stall && r[5:3] < 3'd3)) begin
+      // Hold the write responses back for a long stretch now and then, so that the master runs out of write buffers
+      if (stall && response_hold == 0 && r[21:16] == 6'd0) begin
+        response_hold <= 64 + int'(r[28:22]);
+      end else if (response_hold != 0) begin
+        response_hold <= response_hold - 1;
+      end
+      if ((!bvalid || bready) && due != 0 && response_hold == 0 && !(stall && r[5:3] < 3'd3)) begin
         bvalid <= 1'b1;
         bid <= '0;
         bresp <= '0;
