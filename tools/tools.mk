@@ -23,6 +23,6 @@ SIM_FLAGS = sim
 SIM_RUN = $(SIM) $(SIM_FLAGS)
 
 # Equivalence
+# The checker takes its thread count from the job file and no option beside --config.
 EQUIV = eqcheck
-EQUIV_FLAGS = --threads $(NUM)
-EQUIV_RUN = $(EQUIV) $(EQUIV_FLAGS)
+EQUIV_RUN = $(EQUIV)
