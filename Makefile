@@ -5,6 +5,7 @@ THREADS ?= 8
 NUM ?= $(THREADS)
 
 include flow/flow.mk
+include tools/equiv.mk
 -include formal/model.mk
 
 .PHONY: all ci cases designs check-cases signoff-part signoff-top signoff help
@@ -14,6 +15,8 @@ all: flow
 help:
 	@echo "make ci            the landing checks (CI runs this)"
 	@echo "make flow          synthesis and placement of both levels"
+	@echo "make equiv-part    prove the placed partition equal to the RTL"
+	@echo "make equiv-top     prove the placed top equal to the RTL"
 	@echo "make cases         regenerate the testbench vectors from the model"
 	@echo "make designs       regenerate designs/*.json from the RTL"
 	@echo "make model         the protocol models (outside CI)"

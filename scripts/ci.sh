@@ -29,7 +29,7 @@ check() {
 
 # Check that the committed vectors are what the model writes
 check model python3 model/kitwe_model.py
-check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root build/ci/cases && diff -r -q --exclude=floorplan build/ci/cases tests/cases'
+check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root build/ci/cases && diff -r -q --exclude=floorplan --exclude=equiv build/ci/cases tests/cases'
 check designs bash -c 'python3 scripts/write_designs.py >/dev/null && git diff --exit-code designs/'
 
 # Run the testbench on the RTL of each level, with its mutants
@@ -44,6 +44,11 @@ check part_early signoff run signoff/kitwe_part.toml --early build/kitwe_part/pl
 check top_early signoff run signoff/kitwe_mvx.toml --early build/kitwe_mvx/placed.def -j "$threads" --out build/ci/top_early
 check floorplan make check-floorplan NUM="$threads"
 check floorplan_rejects_bad_input make check-floorplan-bad NUM="$threads"
+
+# Prove the placed netlists equal to the RTL
+check part_equivalence make equiv-part NUM="$threads"
+check top_equivalence make equiv-top NUM="$threads"
+check equivalence_rejects_bad_input make equiv-part-bad NUM="$threads"
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
