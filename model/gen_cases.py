@@ -477,7 +477,7 @@ def case_workload(seed):
     # 11 lists per unit that one lane can deliver in a core's 45 cycles.
     code_picture(case, picture, Style(requests_per_unit=1.5))
     case.note("One 512x512 B picture (4x4 CTUs), lag 2, 1.5 trial requests per committed 4x4 unit.")
-    case.note("Requests between two commits alternate lanes 0 and 1, starting at lane 0.")
+    case.note(f"Requests between two commits go to the {LANES} lanes in turn, starting at lane 0.")
     return case
 
 

@@ -1,0 +1,110 @@
+# Kitwe-MVX
+
+Kitwe-MVX is the VVC motion-vector prediction exchange unit of one encoder
+cluster of a cloud video transcoder. Four encoder cores encode the CTU rows
+of an 8K60 picture in a wavefront. Each core has its own partition
+(`kitwe_part`, hardened once and placed four times) that builds merge and
+AMVP candidate lists from the motion of the CTU it encodes. The top
+(`kitwe_mvx`) holds the picture's bottom motion line in a line store with a
+crossbar and a per-column scoreboard, and an AXI4 port that reads collocated
+motion and writes compressed motion. The design is implemented in ASAP7 at
+1.40 GHz, with 38 SRAMs.
+
+![Top level after placement: four partitions on the long edges, the line-store banks in the middle band, the NoC buffers at the west end](doc/images/kitwe_mvx_placed.png)
+
+**Status: not signed off.** Both levels are synthesized and placed at full
+size and meet setup at placement. Clock trees, routing, GDS and the whole
+sign-off run are not done yet. Open items stand in `signoff/pending`.
+
+## Targets and results
+
+Figures are from commit `1c97a11` unless the row says otherwise: the
+testbench runs of `signoff run --only bench` (run names `+test=...`), and
+the flow of a clean checkout's `make ci`. Placement slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the typical-only SRAM
+views, uncertainty and scan flops in, and ideal clocks, so it is an
+estimate until the clock tree is built.
+
+| Item | Target | Result | Status |
+|---|---|---|---|
+| core_clk | 1.40 GHz (714 ps) | partition +12.6 ps, top +11.8 ps setup at placement | met at placement |
+| noc_clk | 1.00 GHz | top +251.5 ps at placement | met at placement |
+| Scan shift | 100 MHz | shift constraints pass the early check; not timed on a layout | open |
+| Core-port delays | 290 ps in and out | in the constraints; early check `sdc` passes at both levels | met in constraints |
+| NoC port delays | 500 ps in and out | in the constraints; early check passes | met in constraints |
+| core_clk insertion | at most 650 ps through both levels | no tree built at either level | open |
+| SLVT share | at most 32% of cells per level | 0 cells at both levels (SLVT not read) | met at placement |
+| Partition utilization | 63% | floorplan sized at 63%; 68.7% after placement with scan, taps and repair | over, listed |
+| Top channels | at most 12 um | 11.66 um between the partitions of an edge | met |
+| Static IR drop | 3% per rail (0.6% partition, 2.4% top) | not analysed | open |
+| Candidate throughput | one list per lane every 4 cycles | 3.904 cycles per list (`+test=workload`) | met |
+| Request to candidate set | at most 12 cycles | 12 cycles (`+test=latency`) | met |
+| Line handoff | at most 10 cycles | 51 cycles as the testbench measures it at the ports (`+test=latency`), 6 cycles from commit to grant in the crossbar's own cycle table | missed, listed |
+| Testbench | every run passes | 12 of 12 runs pass on the RTL | met |
+| Mutants, partition | 26 of 30 and 14 of 20 | pass (3 survivors) | met |
+| Mutants, top | 26 of 30 and 14 of 20 | 19 of 30 caught at commit `e9b86af` | missed, listed |
+| Equivalence | placed netlist equal to the RTL | proved at both levels (`make equiv-part`, `make equiv-top`) | met |
+
+| Level | Lanes | Synthesized cells | Placed cells | Die (um) |
+|---|---|---|---|---|
+| `kitwe_part` | 1 | 51,536 (13,387 flip-flops) | 55,294 | 254.02 x 90.99 |
+| `kitwe_mvx` (own logic) | | 33,080 (8,070 flip-flops) | 49,455 | 519.70 x 271.08 |
+
+`LANES` is 1. Two lanes synthesized to 86,744 cells against the plan's
+56,000 per partition, and one lane to 50,716, the nearest inside the
+accepted range of 1 to 3 (`runs/lanes_choice.rst`).
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the landing checks, as CI runs them (about 25 minutes on 8 threads) |
+| `make flow` | synthesis and placement of both levels into `build/` |
+| `make equiv-part`, `make equiv-top` | equivalence of the placed netlists with the RTL |
+| `make cases` | the testbench vectors, written by the reference model |
+| `make model` | the protocol models of the line store (outside CI, needs `rumur`) |
+
+The test command is `make ci`. It checks the reference model and the
+committed vectors, runs `signoff run --only lock,design,bench,mutants` at
+both levels, builds both levels through placement, runs
+`signoff run --early` on each placed design, holds the placed designs to
+the floorplan and scan targets (`scripts/check_floorplan.py`, with a
+rejected bad input), and proves the placed netlists equal to the RTL. It
+prints one line per check and a closing `N passed, N failed`.
+
+You need the installed `signoff` command, which is the project's sign-off,
+and the tools named in `tools/README.rst`. Everything that names the
+synthesis, place-and-route, simulation and equivalence tools is in `tools/`.
+`build/` is not part of the repository, and every result in it is rebuilt
+from the committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, SRAM and clock-gate wrappers |
+| `sim/` | simulation models of the SRAMs and the clock-gate cell |
+| `tb/` | the testbench `kitwe_mvx_tb` and the NoC memory model |
+| `model/` | the Python reference model, bank-hash search, throughput estimate and case writer |
+| `formal/` | Murphi models of the line-store protocol and the crossbar pipeline |
+| `tests/cases/` | vectors written by the model, and the flow checks' bad inputs |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | floorplan, grid, placement, clock and ECO scripts by level |
+| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `doc/` | the plan, the interface, the integration notes and the design review |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | the tool layer: commands, synthesis script, hooks, log excerpts |
+
+## What is open
+
+* The line handoff, measured at the ports, is 51 cycles against a limit of
+  10 that counts to the first read granted. The testbench cannot see the
+  grant, and its measure includes the 32-record fetch of the neighbouring
+  column and the return path.
+* The top's mutant score is 19 of 30. Survivors lie in the NoC write-buffer
+  bookkeeping, the scoreboard columns beyond those the cases used and a
+  scaler's clip mask. The cases were widened after that run.
+* Clock trees, routing, GDS, power and IR drop, and the whole sign-off run
+  of both levels. The kit update by ECO has not started.
+* The partition's placed utilization is 68.7% against the 63% that sized
+  it.
