@@ -6,7 +6,8 @@ requirements and working concrete cases through it. Each fault below came
 with a failing case and was fixed in the plan before the RTL was written.
 The last column names the testbench run (``+test=NAME`` of
 ``kitwe_mvx_tb``), model or script that covers the case. A second reading of
-the plan added cases 12 to 16.
+the plan added cases 12 to 16, and case 17 came from a testbench case written
+after the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,12 @@ the plan added cases 12 to 16.
        granted as soon as the run has written it. The figure is measured
        on a request whose B0 is that record.
      - run ``latency``
+   * - 17
+     - A partition that sits out short pictures (fewer CTU rows than cores)
+       can start a picture two pictures after its last one. Its first fetch
+       then met a column that still showed the last row of the picture
+       before last, which has the same parity, and read a stale line.
+     - high
+     - A fetch is released only by a row that is not marked as its
+       picture's last row, because the row above a fetching row never is.
+     - run ``pictures`` (pictures of 3, 2 and 6 rows in turn)

@@ -536,7 +536,7 @@ row-0 rule met in columns that this picture never wrote.
 =====================  ========================================================================
 Request                Released when column ``wait_col`` (fetch) or ``column`` (run) shows
 =====================  ========================================================================
-fetch                  exactly the fetch's ``row`` with the same parity
+fetch                  exactly the fetch's ``row`` with the same parity, not marked as a last row
 run of row 0           the other parity with the last-row flag set
 run of any other row   not held
 =====================  ========================================================================
@@ -544,7 +544,12 @@ run of any other row   not held
 The fetch compare is an exact match. The reset state shows row 63 of an odd
 picture, and a later row of the fetch's own picture cannot be shown while
 the row that fetches still waits, so "equal or later" would only admit
-wrong matches. Both checks are registered. A row-0 run is therefore
+wrong matches. A row marked as its picture's last row never releases a
+fetch, because the row above a fetching row is never the last. This matters
+when a partition sits out pictures with fewer CTU rows than cores: it can
+start two pictures after its last one, while a column still shows the last
+row of the picture before last, which has the same parity. Both checks are
+registered. A row-0 run is therefore
 accepted one cycle later than other runs, and once its check has passed it
 stays passed, because only that run can move its column on.
 

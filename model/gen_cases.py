@@ -649,6 +649,10 @@ def case_pictures(seed):
                 scale=scale_table((256, 320), (-320,)), lag=2),
         Picture(7680, 136, 0, col_base=0x08000, out_base=0x2C000,
                 scale=scale_table((256, -640), (512,)), lag=2),
+        Picture(384, 768, 1, col_base=0x19200, out_base=0x1C800,
+                scale=scale_table((256, 384), (-256,)), lag=2),
+        Picture(128, 384, 0, col_base=0x1B800, out_base=0x1F000,
+                scale=scale_table((256,), (256,)), lag=2),
     ]
     areas = [(picture.col_base, picture.rows() * picture.columns()) for picture in pictures]
     case = Case("pictures", seed, memory_image(rng, areas))
@@ -660,6 +664,8 @@ def case_pictures(seed):
                   f"collocated base {picture.col_base:#x}, output base {picture.out_base:#x}")
     case.note("Picture 0 has two CTU rows: cores 2 and 3 start with picture 1.")
     case.note("Picture 3 ends in a partial row of core 2, and picture 4 spans all 60 line-store columns.")
+    case.note("Picture 5 has six rows of three columns, where in-order crossbar ports would deadlock at the row change")
+    case.note("(the protocol model's counterexample), and picture 6 is one CTU wide.")
     return case
 
 

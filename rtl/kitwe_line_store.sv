@@ -50,6 +50,7 @@ module kitwe_line_store
   logic [PORTS-1:0]   active_parity;
   logic [5:0]         fetch_sb_row [PORTS];
   logic [PORTS-1:0]   fetch_sb_parity;
+  logic [PORTS-1:0]   fetch_sb_last;
   logic [PORTS-1:0]   fetch_granted;
   logic [PORTS-1:0]   fetch_ready_to_read;
 
@@ -157,11 +158,13 @@ module kitwe_line_store
 
     // Release the fetch once its wait column shows its row of the same picture.
     // The row must match exactly: the reset state shows row 63 of an odd picture, and a later row cannot be shown while the fetching row still waits.
+    // The row must not be a last row either: a partition that sat out short pictures can start two pictures ahead, and a column
+    // that still shows the last row of the picture before last has the same parity. The row above a fetching row is never a last row.
     always_ff @(posedge clk) begin
       if (!rst_n || fetch_load[p]) begin
         active_eligible[p] <= 1'b0;
       end else if (active_valid[p] && (fetch_sb_parity[p] == active_parity[p])
-                   && (fetch_sb_row[p] == active_row[p])) begin
+                   && (fetch_sb_row[p] == active_row[p]) && !fetch_sb_last[p]) begin
         active_eligible[p] <= 1'b1;
       end
     end
@@ -218,6 +221,7 @@ module kitwe_line_store
     .fetch_column  (active_wait_column),
     .fetch_row     (fetch_sb_row),
     .fetch_parity  (fetch_sb_parity),
+    .fetch_last    (fetch_sb_last),
     .run_column    (run_column),
     .run_parity    (run_sb_parity),
     .run_last      (run_sb_last)

@@ -20,6 +20,7 @@ module kitwe_scoreboard #(
   input  logic [5:0]       fetch_column [PORTS],
   output logic [5:0]       fetch_row [PORTS],
   output logic [PORTS-1:0] fetch_parity,
+  output logic [PORTS-1:0] fetch_last,
 
   // Run lookups
   input  logic [5:0]       run_column [PORTS],
@@ -74,12 +75,14 @@ module kitwe_scoreboard #(
     for (int p = 0; p < PORTS; p++) begin
       fetch_row[p] = '1;
       fetch_parity[p] = 1'b1;
+      fetch_last[p] = 1'b1;
       run_parity[p] = 1'b1;
       run_last[p] = 1'b1;
       for (int c = 0; c < COLUMNS; c++) begin
         if (fetch_column[p] == 6'(c)) begin
           fetch_row[p] = row[c];
           fetch_parity[p] = parity[c];
+          fetch_last[p] = last[c];
         end
         if (run_column[p] == 6'(c)) begin
           run_parity[p] = parity[c];
