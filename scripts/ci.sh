@@ -33,8 +33,8 @@ check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root 
 check designs bash -c 'python3 scripts/write_designs.py >/dev/null && git diff --exit-code designs/'
 
 # Run the testbench on the RTL of each level, with its mutants
-check part_function signoff run signoff/kitwe_part.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/part_function
-check top_function signoff run signoff/kitwe_mvx.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/top_function
+check part_function signoff run signoff/kitwe_part.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/part_function
+check top_function signoff run signoff/kitwe_mvx.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/top_function
 
 # Build both levels through placement
 check flow make flow NUM="$threads"
