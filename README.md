@@ -42,7 +42,8 @@ estimate until the clock tree is built.
 | Line handoff | at most 10 cycles | 51 cycles as the testbench measures it at the ports (`+test=latency`), 6 cycles from commit to grant in the crossbar's own cycle table | missed, listed |
 | Testbench | every run passes | 12 of 12 runs pass on the RTL | met |
 | Mutants, partition | 26 of 30 and 14 of 20 | pass (3 survivors) | met |
-| Mutants, top | 26 of 30 and 14 of 20 | 19 of 30 caught at commit `e9b86af` | missed, listed |
+| Mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and the control draw passed, at commit `b0359c2` | missed, listed |
+| Coverage | 90% of lines and branches | top 99.7% and 99.2%, partition 99.8% and 99.6% | met |
 | Equivalence | placed netlist equal to the RTL | proved at both levels (`make equiv-part`, `make equiv-top`) | met |
 
 | Level | Lanes | Synthesized cells | Placed cells | Die (um) |
@@ -65,8 +66,8 @@ accepted range of 1 to 3 (`runs/lanes_choice.rst`).
 | `make model` | the protocol models of the line store (outside CI, needs `rumur`) |
 
 The test command is `make ci`. It checks the reference model and the
-committed vectors, runs `signoff run --only lock,design,bench,mutants` at
-both levels, builds both levels through placement, runs
+committed vectors, runs `signoff run --only lock,design,bench,coverage,mutants` at
+both levels with coverage, builds both levels through placement, runs
 `signoff run --early` on each placed design, holds the placed designs to
 the floorplan and scan targets (`scripts/check_floorplan.py`, with a
 rejected bad input), and proves the placed netlists equal to the RTL. It
@@ -101,9 +102,9 @@ from the committed files.
   10 that counts to the first read granted. The testbench cannot see the
   grant, and its measure includes the 32-record fetch of the neighbouring
   column and the return path.
-* The top's mutant score is 19 of 30. Survivors lie in the NoC write-buffer
-  bookkeeping, the scoreboard columns beyond those the cases used and a
-  scaler's clip mask. The cases were widened after that run.
+* The top's mutant score is 23 of 30 against a bar of 26. Most survivors lie
+  in the NoC write-buffer bookkeeping, or change timing or order without
+  changing any output (`runs/function_first.rst`).
 * Clock trees, routing, GDS, power and IR drop, and the whole sign-off run
   of both levels. The kit update by ECO has not started.
 * The partition's placed utilization is 68.7% against the 63% that sized
