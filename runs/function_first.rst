@@ -37,14 +37,17 @@ mutant flow's front end sized ``{list, reference} * 13`` to five bits and
 mishandled a part-select on the left of a register write with a computed
 base. Both forms were rewritten (explicit widths, entry-by-entry writes).
 
-=========================  ======================  ======================
-Level, draw                First complete run      After better tests
-=========================  ======================  ======================
-Partition, all             pass (3 survivors)      pass (3 survivors)
-Partition, control         pass                    pass
-Top, all                   19 of 30                24 of 30
-Top, control               pass                    pass
-=========================  ======================  ======================
+=========================  ===================  ===================  ======================
+Level, draw                ``e9b86af``          ``48cda22``          ``b0359c2``
+=========================  ===================  ===================  ======================
+Partition, all             pass (3 survivors)   not run              not run
+Partition, control         pass                 not run              not run
+Top, all                   19 of 30             24 of 30             23 of 30
+Top, control               pass                 pass                 pass
+=========================  ===================  ===================  ======================
+
+Commit ``48cda22`` added the better tests below, and ``b0359c2`` changed
+the scoreboard's release rule, which moved the draw.
 
 The better tests were a pictures case that spans all 60 line-store columns
 and ends in a partial row of core 2, and stall runs that hold responses and
@@ -59,8 +62,8 @@ write responses back for long stretches. Survivors that remain:
   stage of a reset synchronizer; and the fairness of the collocated-read
   arbiter, which changes order but not content.
 
-The NoC reset run now stalls the AXI channels too. The top's score after
-that change is in the README.
+The NoC reset run stalls the AXI channels from commit ``b0359c2`` on; the
+slot-tag survivor still survived.
 
 Figures
 -------

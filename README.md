@@ -67,7 +67,7 @@ accepted range of 1 to 3 (`runs/lanes_choice.rst`).
 
 The test command is `make ci`. It checks the reference model and the
 committed vectors, runs `signoff run --only lock,design,bench,coverage,mutants` at
-both levels with coverage, builds both levels through placement, runs
+both levels, builds both levels through placement, runs
 `signoff run --early` on each placed design, holds the placed designs to
 the floorplan and scan targets (`scripts/check_floorplan.py`, with a
 rejected bad input), and proves the placed netlists equal to the RTL. It
