@@ -1,6 +1,7 @@
 # Tool commands and options
 
 NUM ?= 8
+FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR ?= $(KIT_DIR)/lib/NLDM
 
