@@ -6,8 +6,8 @@ requirements and working concrete cases through it. Each fault below came
 with a failing case and was fixed in the plan before the RTL was written.
 The last column names the testbench run (``+test=NAME`` of
 ``kitwe_mvx_tb``), model or script that covers the case. A second reading of
-the plan added cases 12 to 16, and case 17 came from a testbench case written
-after the RTL.
+the plan added cases 12 to 16. Case 17 came from a testbench case written
+after the RTL, and case 18 from the protocol model extended to it.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,16 @@ after the RTL.
      - A fetch is released only by a row that is not marked as its
        picture's last row, because the row above a fetching row never is.
      - run ``pictures`` (pictures of 3, 2 and 6 rows in turn)
+   * - 18
+     - With the last-row check alone, a partition whose own runs of its
+       last row were still queued could start a later picture of the same
+       parity, and its first fetch met a column showing a row of the
+       picture before last that is not a last row (pictures of 2, 1 and 2
+       rows).
+     - high
+     - The line store holds a fetch's release while its port's run queue
+       is not empty, and a partition counts a commit as done only once its
+       runs have left for the crossbar, so a configuration packet follows
+       them.
+     - ``formal/line_store_messages.m`` (variants 0, 6 and 7 with short
+       pictures); run ``pictures``

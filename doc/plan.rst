@@ -536,7 +536,7 @@ row-0 rule met in columns that this picture never wrote.
 =====================  ========================================================================
 Request                Released when column ``wait_col`` (fetch) or ``column`` (run) shows
 =====================  ========================================================================
-fetch                  exactly the fetch's ``row`` with the same parity, not marked as a last row
+fetch                  exactly the fetch's ``row`` with the same parity, not marked as a last row, and no run of the fetch's own port waits in its queue
 run of row 0           the other parity with the last-row flag set
 run of any other row   not held
 =====================  ========================================================================
@@ -1008,6 +1008,9 @@ first CTU of its next row in the same picture. The core commits each CTU's
 bottom line as one or two runs, the last with ``end`` set, either after
 waiting for its above line or at once (an intra CTU). Both choices are
 explored. Fetches, runs and the scoreboard follow the rules of section Top.
+Pictures 0 and 1 can be given fewer rows (``NROW0``, ``NROW1``) than the
+later ones (``NROW``). A partition with no row in a picture goes straight
+on to the next picture in which it has one.
 
 The model checks:
 
@@ -1020,22 +1023,59 @@ The model checks:
   partition's fetch of row ``r - 1`` at column ``c`` has returned.
 * Unexpected messages. An end run must find its column showing the row
   above, and a waiting fetch must never see its wait column past its row.
+  Both are checked against a ghost copy of the row and picture that each
+  column shows, because the parity alone cannot tell picture ``p`` from
+  ``p + 2``.
 * Deadlock. Every state but the final one has a move, and the final state
   holds the last row of the last picture in every column.
 
 =======  ==============================================================  ===================
 Variant  Rule                                                            Expected result
 =======  ==============================================================  ===================
-0        separate run and fetch channels, run hold, row-0 rule (built)   pass
+0        separate run and fetch channels, run hold, row-0 rule, fetch    pass, data error
+         released only on a row not marked last (built)                  with short pictures
 1        one in-order channel per port                                   deadlock
 2        as 0 without the row-0 rule                                     ownership error
 3        as 0, runs held on any pending fetch of their column            deadlock
 4        as 1 without the next-row prefetch                              pass
+5        as 0, fetch also released on a row marked last                  data error
+6        as 0, fetch also held while its port has a run queued           pass
+7        as 0, a picture's first CTU start held while the partition      pass
+         has a run queued
 =======  ==============================================================  ===================
 
 The design variant passes at 1, 2, 3, 4 and 6 columns, lags 2 and 3, and
-2, 5 and 6 rows, with two pictures and two records per column. Six rows is
-the smallest picture in which the row-0 rule matters.
+2, 5 and 6 rows, with two pictures and two records per column, and with
+three pictures of 6 rows. Six rows is the smallest picture in which the
+row-0 rule matters. The runs with short pictures are listed below, all
+with 4 ports and 2 records. Except where stated, a partition queues at
+most two runs, and messages_short_326_col4_runs3 allows three. Variant 0 is
+the release rule alone, without either hold, and ``make model`` expects its
+data errors so that each run keeps its counterexample. States and results are
+from ``make model`` on this build. Each run took at most 4 s, except
+messages_short_326_col4_runs3 (23 s).
+
+=============================  =======  ==========  =======  ===  =====================  =======
+Run                            Variant  Rows        Columns  Lag  Result                 States
+=============================  =======  ==========  =======  ===  =====================  =======
+messages_short                 0        1, 1, 2     3        2    pass                   680
+messages_short_any_last        5        1, 1, 2     3        2    data error, expected   78
+messages_short_queued_run      0        2, 1, 2     3        2    data error             2,160
+messages_short_326             0        3, 2, 6     3        2    data error             45,880
+messages_short_326_col4_runs3  0        3, 2, 6     4        2    data error             308,617
+messages_fetch_hold            6        2, 1, 2     3        2    pass                   4,220
+messages_fetch_hold_326        6        3, 2, 6     3        2    pass                   126,379
+messages_fetch_hold_326_col1   6        3, 2, 6     1        2    pass                   7,262
+messages_fetch_hold_326_col2   6        3, 2, 6     2        2    pass                   35,498
+messages_fetch_hold_326_lag3   6        3, 2, 6     3        3    pass                   89,051
+messages_fetch_hold_3266       6        3, 2, 6, 6  3        2    pass                   191,251
+messages_start_hold            7        2, 1, 2     3        2    pass                   3,661
+messages_start_hold_326        7        3, 2, 6     3        2    pass                   109,058
+messages_start_hold_326_col1   7        3, 2, 6     1        2    pass                   3,752
+messages_start_hold_326_col2   7        3, 2, 6     2        2    pass                   28,298
+messages_start_hold_326_lag3   7        3, 2, 6     3        3    pass                   84,930
+messages_start_hold_3266       7        3, 2, 6, 6  3        2    pass                   169,808
+=============================  =======  ==========  =======  ===  =====================  =======
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1083,6 +1123,40 @@ deadlocks pictures one or two CTUs wide.
 Without the row-0 rule, core 0 writes row 0 of the next picture over row
 4's line before core 1 has fetched it for row 5.
 
+A partition can skip pictures with fewer CTU rows than cores and then
+start a picture of the same parity as a column's stale state. In the
+smallest case, pictures of 1, 1 and 2 rows, core 1 has no row until
+picture 2. Its first fetch (row 0, parity 0) meets wait column 1 showing
+row 0 of picture 0, which is a last row, and variant 5 releases it and
+returns picture 0's line. The testbench found the same at full size. The
+built rule releases a fetch only on a row not marked last, and it passes
+this case.
+
+The built rule is not enough when the partition's own runs of its last
+row are still queued. With pictures of 2, 1 and 2 rows, core 1 commits row
+1 of picture 0, and its runs to columns 1 and 2 are still queued when it
+skips picture 1 and starts picture 2 at row 1. Its fetch of row 0 at
+column 0 meets column 1 showing row 0 of picture 0, which is not a last
+row, and the fetch is released. Column 0 already holds row 1 of picture 0,
+so the data check fails. The pictures of 3, 2 and 6 rows fail the same way
+with core 2. The message model has no timing, so in the RTL this case is
+excluded only if the partition's own run always reaches its bank before
+the first fetch of its next picture is released, and nothing in the
+protocol orders them. The run is not held by a row-0 check, but a
+different column in the same bank (``c + 8``) can keep the bank's run slot
+busy for a whole run, which a picture at least 9 CTUs wide at a large lag
+allows. Either of two holds closes the case in the model. Variant 6 holds
+a fetch while its port has any run queued, which the line store can do on
+its own but which ties every fetch to the port's own runs. Variant 7 holds
+the first ``CTU_START`` of a partition in a picture until the line store
+has accepted every run of that partition, which costs time only at a
+picture start but needs a run-idle signal to the partition. The RTL takes
+both, together with the last-row check. The line store holds a fetch's
+release while its port's run queue is not empty, and the partition counts
+a commit as done only once its runs have left for the crossbar, so every
+configuration packet, ``CTU_START`` included, follows the partition's own
+runs. All twelve testbench runs pass with both holds.
+
 The scoreboard can show a row whose records are not all written yet,
 because an end run advances it when granted while the expansion pauses for
 reads. The early grant must therefore check every record of a fetch against
@@ -1104,11 +1178,14 @@ What the models leave out
 The message model has no timing and no round-robin, so it covers every
 order but no latency. A fetch reads and returns in one step. Lines have two
 records, runs are one or two per CTU, and a zero-count end run is not
-modelled. Only two pictures run, so a fetch of picture ``p + 2`` meeting a
-scoreboard entry of picture ``p`` is not covered. The lag is fixed for a
-whole run. The left column, the corner register, the collocated path,
-resets, configuration packets and the marking of columns right of a
-picture's last one are outside the model.
+modelled. At most four pictures run, only pictures 0 and 1 can be short,
+and every picture has the same width. A partition queues at most two runs,
+so a stale column can be met only within two columns of the end of its
+last row. The built rule passes pictures of 3, 2 and 6 rows at 4 columns
+for that reason alone, and fails them when three runs can be queued. The
+lag is fixed for a whole run. The left column, the corner register, the
+collocated path, resets, configuration packets and the marking of columns
+right of a picture's last one are outside the model.
 
 The pipeline model has one row per port, no next-row prefetch and no
 picture change, so the row-0 rule is met at reset only. It has three ports,
@@ -1148,6 +1225,20 @@ they are listed as uncovered under Verification plan.
 * Handoff under contention. Two partitions read the same bank at the moment
   of a handoff. The figure is reported and not compared with the
   uncontended limit.
+* Stale last row. Pictures of 1, 1 and 2 CTU rows, 384 samples wide, lag
+  2. Core 1 starts with the third picture and sends its first
+  ``CTU_START`` at once. Its above line must wait for row 0 of that
+  picture and never be released by row 0 of the first picture. The
+  testbench pictures case meets the same hazard with pictures of 3, 2
+  and 6 rows, but not this smallest case.
+* Own run still queued. Pictures of 2, 1 and 2 CTU rows, 1,152 samples
+  (9 CTUs) wide, lag 8. Core 0's row-0 run of the second picture to column
+  0 (a 128-wide last CU) is accepted just before core 1's end run of row 1
+  to column 8 asks for the same bank. Core 1 commits that row with intra
+  CUs and starts the third picture at once. Its first above-right fetch
+  (column 1, wait column 8) must return row 0 of the third picture. The
+  design is expected to fail this unless variant 6 or 7 is built or the
+  timing is shown to exclude it.
 
 Verification plan
 -----------------

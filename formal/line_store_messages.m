@@ -8,11 +8,18 @@ const
   NPIC: 2;
   LAG: 2;
 
+  -- Rows of pictures 0 and 1, NROW for any later one
+  NROW0: NROW;
+  NROW1: NROW;
+
   -- 0 separate run and fetch channels with the run hold
   -- 1 one in-order channel per port, runs queued behind fetches
   -- 2 as 0 without the row-0 rule
   -- 3 as 0 with runs held on any pending fetch of their column
   -- 4 as 1 without the next-row prefetch
+  -- 5 as 0 with fetches released on any last row
+  -- 6 as 0 with fetches held while their port has a run queued
+  -- 7 as 0 with a picture start held while the partition has a run queued
   VARIANT: 0;
 
   FETCH_DEPTH: 4;
@@ -74,11 +81,36 @@ var
   line: array [col_t] of array [rec_t] of tag_t;
   -- Ghost state: line tag of the last whole-line fetch of each column
   fetched: array [col_t] of tag_t;
+  -- Ghost state: line tag of the row each column shows
+  shown: array [col_t] of tag_t;
 
 -- Ghost tag of a bottom line, 0 before any write
 function tag(p: pic_t; r: row_t): tag_t;
 begin
   return p * NROW + r + 1;
+end;
+
+-- Index of the last row of picture p
+function bottom_row(p: pic_t): row_t;
+begin
+  if p = 0 then
+    return NROW0 - 1;
+  elsif p = 1 then
+    return NROW1 - 1;
+  else
+    return NROW - 1;
+  end;
+end;
+
+-- First picture from p on in which partition k has a row, NPIC if none
+function first_picture(k: port_t; p: 0..NPIC): 0..NPIC;
+begin
+  for q: pic_t do
+    if q >= p & k <= bottom_row(q) then
+      return q;
+    end;
+  end;
+  return NPIC;
 end;
 
 function wait_column(c: col_t): col_t;
@@ -118,7 +150,7 @@ begin
       n := n + 1;
       if p.ctu + 2 <= NCOL - 1 then n := n + 1; end;
     end;
-    if p.ctu = NCOL - 1 & p.row + NPORT < NROW & VARIANT != 4 then
+    if p.ctu = NCOL - 1 & p.row + NPORT <= bottom_row(p.pic) & VARIANT != 4 then
       n := n + 1;
       if NCOL > 1 then n := n + 1; end;
     end;
@@ -169,7 +201,7 @@ begin
   m.row := part[k].row;
   m.pic := part[k].pic;
   m.end_flag := end_flag;
-  m.last_row := (part[k].row = NROW - 1);
+  m.last_row := (part[k].row = bottom_row(part[k].pic));
   push(k, m);
 end;
 
@@ -185,7 +217,7 @@ end;
 
 -- Move to the next CTU, row or picture
 procedure advance(k: port_t);
-var line0: boolean; right1: boolean;
+var line0: boolean; right1: boolean; next: 0..NPIC;
 begin
   alias p: part[k] do
     undefine p.needs_data;
@@ -193,7 +225,7 @@ begin
     if p.ctu < NCOL - 1 then
       p.ctu := p.ctu + 1;
       p.phase := CTU_START;
-    elsif p.row + NPORT < NROW then
+    elsif p.row + NPORT <= bottom_row(p.pic) then
       line0 := p.next_line;
       right1 := p.next_right;
       clear_row(k);
@@ -202,9 +234,10 @@ begin
       p.row := p.row + NPORT;
       p.ctu := 0;
       p.phase := CTU_START;
-    elsif p.pic + 1 < NPIC then
+    elsif first_picture(k, p.pic + 1) < NPIC then
+      next := first_picture(k, p.pic + 1);
       clear_row(k);
-      p.pic := p.pic + 1;
+      p.pic := next;
       p.row := k;
       p.ctu := 0;
       p.phase := CTU_START;
@@ -278,6 +311,16 @@ begin
   return board[c].row = r & board[c].parity = p % 2;
 end;
 
+-- A row marked last never releases a fetch. A partition that skipped short
+-- pictures can otherwise meet the last row of the picture before last.
+function fetch_released(k: port_t; m: message_t): boolean;
+begin
+  if VARIANT = 6 & kind_count(k, RUN) > 0 then
+    return false;
+  end;
+  return board_shows(m.wait_col, m.row, m.pic) & (!board[m.wait_col].last | VARIANT = 5);
+end;
+
 function previous_picture_done(c: col_t; p: pic_t): boolean;
 begin
   return board[c].last & board[c].parity != p % 2;
@@ -289,7 +332,7 @@ begin
   if r > 0 then
     return tag(p, r - 1);
   elsif p > 0 then
-    return tag(p - 1, NROW - 1);
+    return tag(p - 1, bottom_row(p - 1));
   else
     return 0;
   end;
@@ -309,9 +352,9 @@ begin
     undefine part[k];
     clear_row(k);
     part[k].count := 0;
-    if k < NROW then
+    if first_picture(k, 0) < NPIC then
       part[k].phase := CTU_START;
-      part[k].pic := 0;
+      part[k].pic := first_picture(k, 0);
       part[k].row := k;
       part[k].ctu := 0;
     else
@@ -323,6 +366,7 @@ begin
     board[c].parity := 1;
     board[c].last := true;
     fetched[c] := 0;
+    shown[c] := 0;
     for x: rec_t do
       line[c][x] := 0;
     end;
@@ -335,6 +379,7 @@ ruleset k: port_t; needs: boolean do
     part[k].phase = CTU_START
     & (part[k].row > 0 | !needs)
     & kind_count(k, FETCH) + new_fetches(k) <= FETCH_DEPTH
+    & (VARIANT != 7 | part[k].row != k | part[k].ctu != 0 | kind_count(k, RUN) = 0)
   ==>
   begin
     alias p: part[k] do
@@ -346,7 +391,7 @@ ruleset k: port_t; needs: boolean do
         push_fetch(k, p.pic, p.row - 1, p.ctu + 1, true);
         if p.ctu + 2 <= NCOL - 1 then push_fetch(k, p.pic, p.row - 1, p.ctu + 2, false); end;
       end;
-      if p.ctu = NCOL - 1 & p.row + NPORT < NROW & VARIANT != 4 then
+      if p.ctu = NCOL - 1 & p.row + NPORT <= bottom_row(p.pic) & VARIANT != 4 then
         push_fetch(k, p.pic, p.row + NPORT - 1, 0, true);
         if NCOL > 1 then push_fetch(k, p.pic, p.row + NPORT - 1, 1, false); end;
       end;
@@ -386,7 +431,7 @@ ruleset k: port_t; i: slot_t do
   rule "fetch grant"
     eligible(k, i)
     & part[k].queue[i].kind = FETCH
-    & board_shows(part[k].queue[i].wait_col, part[k].queue[i].row, part[k].queue[i].pic)
+    & fetch_released(k, part[k].queue[i])
   ==>
   var m: message_t;
   begin
@@ -455,15 +500,13 @@ ruleset k: port_t; i: slot_t do
 
     -- Advance the scoreboard
     if m.end_flag then
-      if m.row > 0 & !board_shows(m.col, m.row - 1, m.pic) then
+      if shown[m.col] != predecessor(m.pic, m.row) then
         error "unexpected end run: column does not show the row above";
-      end;
-      if m.row = 0 & !previous_picture_done(m.col, m.pic) then
-        error "unexpected end run: column does not show the last row of the previous picture";
       end;
       board[m.col].row := m.row;
       board[m.col].parity := m.pic % 2;
       board[m.col].last := m.last_row;
+      shown[m.col] := tag(m.pic, m.row);
     end;
   end;
 end;
@@ -480,9 +523,7 @@ invariant "no fetch waits on a column that has passed its row"
     forall i: slot_t do
       (i < part[k].count & part[k].queue[i].kind = FETCH)
       ->
-      !(board[part[k].queue[i].wait_col].parity = part[k].queue[i].pic % 2
-        & board[part[k].queue[i].wait_col].row != RESET_ROW
-        & board[part[k].queue[i].wait_col].row > part[k].queue[i].row)
+      shown[part[k].queue[i].wait_col] <= tag(part[k].queue[i].pic, part[k].queue[i].row)
     end
   end;
 
@@ -490,6 +531,6 @@ invariant "every picture completes"
   (forall k: port_t do part[k].phase = FINISHED & part[k].count = 0 end)
   ->
   forall c: col_t do
-    board_shows(c, NROW - 1, NPIC - 1)
-    & forall x: rec_t do line[c][x] = tag(NPIC - 1, NROW - 1) end
+    shown[c] = tag(NPIC - 1, bottom_row(NPIC - 1))
+    & forall x: rec_t do line[c][x] = tag(NPIC - 1, bottom_row(NPIC - 1)) end
   end;

@@ -22,6 +22,24 @@ model-messages:
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_in_order_no_prefetch pass VARIANT=4
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_no_row0_rule ownership VARIANT=2
 	$(MODEL_RUN) $(MODEL_MESSAGES) messages_column_hold_col2 deadlock VARIANT=3 NCOL=2
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_pictures3 pass NPIC=3
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_short pass NPIC=3 NROW=2 NROW0=1 NROW1=1
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_short_any_last data VARIANT=5 NPIC=3 NROW=2 NROW0=1 NROW1=1
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_short_queued_run data NPIC=3 NROW=2 NROW0=2 NROW1=1
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_short_326 data NPIC=3 NROW=6 NROW0=3 NROW1=2
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_short_326_col4_runs3 data NPIC=3 NROW=6 NROW0=3 NROW1=2 NCOL=4 RUN_DEPTH=3 QUEUE_DEPTH=7
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fetch_hold pass VARIANT=6 NPIC=3 NROW=2 NROW0=2 NROW1=1
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fetch_hold_326 pass VARIANT=6 NPIC=3 NROW=6 NROW0=3 NROW1=2
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fetch_hold_326_col1 pass VARIANT=6 NPIC=3 NROW=6 NROW0=3 NROW1=2 NCOL=1
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fetch_hold_326_col2 pass VARIANT=6 NPIC=3 NROW=6 NROW0=3 NROW1=2 NCOL=2
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fetch_hold_326_lag3 pass VARIANT=6 NPIC=3 NROW=6 NROW0=3 NROW1=2 LAG=3
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_fetch_hold_3266 pass VARIANT=6 NPIC=4 NROW=6 NROW0=3 NROW1=2
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_start_hold pass VARIANT=7 NPIC=3 NROW=2 NROW0=2 NROW1=1
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_start_hold_326 pass VARIANT=7 NPIC=3 NROW=6 NROW0=3 NROW1=2
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_start_hold_326_col1 pass VARIANT=7 NPIC=3 NROW=6 NROW0=3 NROW1=2 NCOL=1
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_start_hold_326_col2 pass VARIANT=7 NPIC=3 NROW=6 NROW0=3 NROW1=2 NCOL=2
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_start_hold_326_lag3 pass VARIANT=7 NPIC=3 NROW=6 NROW0=3 NROW1=2 LAG=3
+	$(MODEL_RUN) $(MODEL_MESSAGES) messages_start_hold_3266 pass VARIANT=7 NPIC=4 NROW=6 NROW0=3 NROW1=2
 
 model-pipeline:
 	$(MODEL_RUN) $(MODEL_PIPELINE) pipeline pass

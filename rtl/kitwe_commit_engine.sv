@@ -193,7 +193,8 @@ module kitwe_commit_engine
 
   // Start once every earlier request has read and the readout has left the field
   assign commit_start = (commit_count != 2'd0) && !writing && !lane_blocks && !readout_busy;
-  assign idle = (commit_count == 2'd0) && !writing;
+  // Count a commit as done only once its runs have left for the crossbar, so that a later picture's fetches follow them
+  assign idle = (commit_count == 2'd0) && !writing && (run_count == 2'd0) && !ls_wr_valid;
 
   // Motion-field and left-column writes
 

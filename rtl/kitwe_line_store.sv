@@ -160,11 +160,13 @@ module kitwe_line_store
     // The row must match exactly: the reset state shows row 63 of an odd picture, and a later row cannot be shown while the fetching row still waits.
     // The row must not be a last row either: a partition that sat out short pictures can start two pictures ahead, and a column
     // that still shows the last row of the picture before last has the same parity. The row above a fetching row is never a last row.
+    // Hold the release while the port's own runs wait, because a run of the picture before last can still be queued when its
+    // partition starts a picture of the same parity, and its column then shows a row that is not the last one.
     always_ff @(posedge clk) begin
       if (!rst_n || fetch_load[p]) begin
         active_eligible[p] <= 1'b0;
       end else if (active_valid[p] && (fetch_sb_parity[p] == active_parity[p])
-                   && (fetch_sb_row[p] == active_row[p]) && !fetch_sb_last[p]) begin
+                   && (fetch_sb_row[p] == active_row[p]) && !fetch_sb_last[p] && !run_valid[p]) begin
         active_eligible[p] <= 1'b1;
       end
     end
