@@ -1,4 +1,4 @@
-# Equivalence of the placed netlists
+# Equivalence of the last netlist of each level
 
 EQUIV_WALL ?= 600
 EQUIV_CELL_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,$(SYNTH_VT),$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
@@ -11,6 +11,9 @@ space = $(empty) $(empty)
 # Write the placed netlist of each level
 $(PART_DIR)/placed.v: $(PART_DIR)/placed.odb flow/kitwe_part/netlist.tcl
 	$(call run_stage,$(@D),netlist,$(PNR_RUN) flow/kitwe_part/netlist.tcl)
+
+$(PART_DIR)/routed.v: $(PART_DIR)/routed.odb flow/kitwe_part/netlist.tcl
+	$(call run_stage,$(@D),netlist_routed,NETLIST_STAGE=routed $(PNR_RUN) flow/kitwe_part/netlist.tcl)
 
 $(TOP_DIR)/placed.v: $(TOP_DIR)/placed.odb flow/kitwe_mvx/netlist.tcl
 	$(call run_stage,$(@D),netlist,$(PNR_RUN) flow/kitwe_mvx/netlist.tcl)
@@ -56,11 +59,11 @@ define equiv_run
 	  echo "equiv: $(2) ended with exit code $$code in $$(( $$(date +%s) - start )) s"
 endef
 
-# Partition
-equiv-part: $(PART_DIR)/placed.v $(PART_DIR)/synth.v
-	$(call equiv_prepare,$(PART_DIR)/equiv,$(PART_DIR),kitwe_part,$(PART_DIR)/placed.v,$(PART_MACRO_LIBS),core_clk,,)
+# Partition, from its routed netlist with the clock tree and every repair
+equiv-part: $(PART_DIR)/routed.v $(PART_DIR)/synth.v
+	$(call equiv_prepare,$(PART_DIR)/equiv,$(PART_DIR),kitwe_part,$(PART_DIR)/routed.v,$(PART_MACRO_LIBS),core_clk,,)
 	$(call equiv_run,$(PART_DIR)/equiv,equiv-part)
-	@test "$$(cat $(PART_DIR)/equiv/exit_code)" = 0 || { echo "equiv-part: FAILED, the placed partition is not proved equal to the RTL"; exit 1; }
+	@test "$$(cat $(PART_DIR)/equiv/exit_code)" = 0 || { echo "equiv-part: FAILED, the routed partition is not proved equal to the RTL"; exit 1; }
 	@echo "equiv-part: passed"
 
 # Top, with the partition as a box compared at its pins
