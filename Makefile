@@ -15,6 +15,8 @@ all: flow
 help:
 	@echo "make ci            the landing checks (CI runs this)"
 	@echo "make flow          synthesis and placement of both levels"
+	@echo "make cts-part      the partition's clock tree and its repair"
+	@echo "make route-part    the partition's global and detailed route"
 	@echo "make equiv-part    prove the placed partition equal to the RTL"
 	@echo "make equiv-top     prove the placed top equal to the RTL"
 	@echo "make cases         regenerate the testbench vectors from the model"

@@ -1,4 +1,4 @@
-# Flow through placement
+# Flow through placement, and the partition through routing
 
 include tools/tools.mk
 
@@ -46,8 +46,10 @@ $(PART_DIR)/synth.v: $(PART_DIR)/synth.stamp
 	@printf '%s\n' $(RTL_FILES) > $(@D)/rtl.f
 	$(call run_stage,$(@D),synth,SYNTH_TOP=kitwe_part SYNTH_BLACKBOX= SYNTH_OUT=$(@D) SYNTH_FILE_LIST=$(@D)/rtl.f SYNTH_SDC=constraints/kitwe_part.func.sdc SYNTH_MACRO_LIBS="$(PART_MACRO_LIBS)" $(SYNTH_RUN))
 
+PART_PLACE_SCRIPTS = $(addprefix flow/kitwe_part/,setup.tcl floorplan.tcl grid.tcl place.tcl)
+
 $(PART_DIR)/place.stamp: $(PART_DIR)/synth.v FORCE
-	$(call stamp,$(PART_DIR)/synth.v constraints/kitwe_part.func.sdc $(FLOW_LIB) $(wildcard flow/kitwe_part/*.tcl),)
+	$(call stamp,$(PART_DIR)/synth.v constraints/kitwe_part.func.sdc $(FLOW_LIB) $(PART_PLACE_SCRIPTS),)
 
 $(PART_DIR)/placed.odb: $(PART_DIR)/place.stamp
 	$(call run_stage,$(@D),floorplan,$(PNR_RUN) flow/kitwe_part/floorplan.tcl)
@@ -77,6 +79,37 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/synth.v $(PART_DIR)/kitwe_part.lef FORCE
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call run_stage,$(@D),floorplan,$(PNR_RUN) flow/kitwe_mvx/floorplan.tcl)
 	$(call run_stage,$(@D),place,$(PNR_RUN) flow/kitwe_mvx/place.tcl)
+
+# Partition clock tree and routing, after the flow
+.PHONY: cts-part route-part
+cts-part: $(PART_DIR)/cts.odb
+route-part: $(PART_DIR)/routed.odb $(PART_DIR)/routed.def
+
+$(PART_DIR)/cts.stamp: $(PART_DIR)/placed.odb FORCE
+	$(call stamp,$(PART_DIR)/placed.odb constraints/kitwe_part.func.sdc $(FLOW_LIB) flow/kitwe_part/setup.tcl flow/kitwe_part/clock.tcl,SS FF)
+
+$(PART_DIR)/cts.odb: $(PART_DIR)/cts.stamp
+	$(call run_stage,$(@D),clock,$(PNR_RUN) flow/kitwe_part/clock.tcl)
+
+$(PART_DIR)/route.stamp: $(PART_DIR)/cts.odb FORCE
+	$(call stamp,$(PART_DIR)/cts.odb constraints/kitwe_part.func.sdc $(FLOW_LIB) flow/kitwe_part/setup.tcl flow/kitwe_part/global_route.tcl flow/kitwe_part/detailed_route.tcl,SS FF)
+
+$(PART_DIR)/routed.odb: $(PART_DIR)/route.stamp
+	$(call run_stage,$(@D),global_route,$(PNR_RUN) flow/kitwe_part/global_route.tcl)
+	$(call run_stage,$(@D),detailed_route,$(PNR_RUN) flow/kitwe_part/detailed_route.tcl)
+
+$(PART_DIR)/routed.def: $(PART_DIR)/routed.odb
+
+# Router markers and slack of the routed partition
+.PHONY: check-route check-route-bad
+check-route: $(PART_DIR)/routed.odb
+	$(PYTHON) scripts/check_route.py kitwe_part
+
+# Show that the check rejects markers and a negative slack
+check-route-bad:
+	@if $(PYTHON) scripts/check_route.py kitwe_part --reports tests/cases/route/bad; then \
+	  echo "check-route-bad: the check passed a report with markers"; exit 1; \
+	else echo "check-route-bad: the check rejected the bad report, as it must"; fi
 
 # Floorplan and scan checks
 .PHONY: check-floorplan check-floorplan-bad

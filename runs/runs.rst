@@ -4,45 +4,53 @@ Runs
 Each row is one level of one flow run. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates, 10% on the SRAM views, uncertainty and the scan
 flops in. Up to placement the clocks are ideal, so hold there is only a
-preview. No run has reached global routing yet, so routing overflow
-and DRC counts are not available. Every figure rests on typical-only SRAM
-views and is an estimate.
+preview. From the clock tree on, clocks are propagated and the hold figure
+is the worse of the slow and fast (FF) corners. Every figure rests on
+typical-only SRAM views and is an estimate.
 
-========================  =========  ======  =================  ============  =========  ==========  =========  ===================================
-Run                       Level      Stage   core_clk WNS, TNS  noc_clk WNS   Hold WNS   Overflow    Cell area  Record
-========================  =========  ======  =================  ============  =========  ==========  =========  ===================================
-First synthesis           partition  synth   -76 (estimate)     n/a           n/a        n/a         12,846     `First synthesis`_
-Lane count                partition  synth   -85 (estimate)     n/a           n/a        n/a         7,646      `Lane count`_
-First placement           partition  place   -330.5, -899.8 ns  n/a           -7.6       0.10        14,790     `Reset budget`_
-Both levels               partition  place   -342.2, -861.3 ns  n/a           -6.8       0.10        14,793     `Crossings and scan ports`_
-Both levels               top        place   -714.9, -349.7 ns  -485.4        +5.1       0.10        6,653      `Crossings and scan ports`_
-Repair at placement       partition  place   -120.4, -51.1 ns   n/a           -6.8       0.10        15,025     `Crossings and scan ports`_
-Repair at placement       top        place   -160.7, -3.8 ns    +172.9        -6.4       0.10        6,546      `Crossings and scan ports`_
-scan_out don't-care       partition  place   -182.7, -67.0 ns   n/a           -6.4       0.10        15,006     `Repair settings`_
-scan_out don't-care       top        place   -116.2, -3.1 ns    +109.8        +3.2       0.10        6,457      `Repair settings`_
-Repair settings           partition  place   -77.3, -16.5 ns    n/a           -6.4       0.10        15,117     `Repair settings`_
-Repair settings           top        place   -80.0, -0.76 ns    +118.9        +3.4       0.10        6,524      `Repair settings`_
-New RTL, two lanes        partition  place   -137.2, -40.1 ns   n/a           -6.7       0.10        15,022     `Two lanes against one`_
-New RTL, two lanes        top        place   -138.3, -1.3 ns    +109.7        +5.1       0.10        6,477      `Two lanes against one`_
-One lane                  partition  place   -1.4, -2.2 ps      n/a           -8.1       0.10        8,823      `Two lanes against one`_
-One lane                  top        place   +4.8, 0            +190.6        +3.7       0.10        6,321      `Two lanes against one`_
-Scan budget of 50 ps      partition  place   -3.2, -5.1 ps      n/a           -9.1       0.10        8,821      `Two lanes against one`_
-Scan budget of 50 ps      top        place   +5.5, 0            +161.5        +3.4       0.10        6,331      `Two lanes against one`_
-Clock tree trial          partition  clock   +2.1, 0            n/a           +10.7      n/a         9,020      `Clock tree trial`_
-Commit engine path        partition  place   -54.7, -324 ps     n/a           -6.7       0.10        8,863      `Commit engine path`_
-Commit engine path        top        place   -6.9, -6.9 ps      +214.8        +7.4       0.10        6,753      `Commit engine path`_
-Commit path shortened     partition  place   +7.5, 0            n/a           n/a        0.10        n/a        `Barred cells`_
-Commit path shortened     top        place   -101.9, -101.9 ps  +222.6        n/a        0.10        6,752      `Barred cells`_
-Barred cells              partition  place   -1.9, -3.3 ps      n/a           -7.7       0.10        9,112      `Barred cells`_
-Barred cells              top        place   -2.9, -11.6 ps     +208.0        +5.0       0.10        6,782      `Barred cells`_
-Crossings by clock        partition  place   +4.6, 0            n/a           -6.7       0.10        9,112      `Crossings by clock`_
-Crossings by clock        top        place   +7.8, 0            +228.8        +6.5       0.10        6,793      `Crossings by clock`_
-Row cutting, hook         partition  place   +12.4, 0           n/a           -9.2       0.10        9,099      no decision
-Row cutting, hook         top        place   +19.6, 0           +210.9        -5.8       0.10        6,912      no decision
-========================  =========  ======  =================  ============  =========  ==========  =========  ===================================
+===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
+Run                          Level      Stage   core_clk WNS, TNS  noc_clk WNS  Hold WNS  Overflow  DRC  Cell area  Record
+===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
+First synthesis              partition  synth   -76 (estimate)     n/a          n/a       n/a       n/a  12,846     `First synthesis`_
+Lane count                   partition  synth   -85 (estimate)     n/a          n/a       n/a       n/a  7,646      `Lane count`_
+First placement              partition  place   -330.5, -899.8 ns  n/a          -7.6      0.10      n/a  14,790     `Reset budget`_
+Both levels                  partition  place   -342.2, -861.3 ns  n/a          -6.8      0.10      n/a  14,793     `Crossings and scan ports`_
+Both levels                  top        place   -714.9, -349.7 ns  -485.4       +5.1      0.10      n/a  6,653      `Crossings and scan ports`_
+Repair at placement          partition  place   -120.4, -51.1 ns   n/a          -6.8      0.10      n/a  15,025     `Crossings and scan ports`_
+Repair at placement          top        place   -160.7, -3.8 ns    +172.9       -6.4      0.10      n/a  6,546      `Crossings and scan ports`_
+scan_out don't-care          partition  place   -182.7, -67.0 ns   n/a          -6.4      0.10      n/a  15,006     `Repair settings`_
+scan_out don't-care          top        place   -116.2, -3.1 ns    +109.8       +3.2      0.10      n/a  6,457      `Repair settings`_
+Repair settings              partition  place   -77.3, -16.5 ns    n/a          -6.4      0.10      n/a  15,117     `Repair settings`_
+Repair settings              top        place   -80.0, -0.76 ns    +118.9       +3.4      0.10      n/a  6,524      `Repair settings`_
+New RTL, two lanes           partition  place   -137.2, -40.1 ns   n/a          -6.7      0.10      n/a  15,022     `Two lanes against one`_
+New RTL, two lanes           top        place   -138.3, -1.3 ns    +109.7       +5.1      0.10      n/a  6,477      `Two lanes against one`_
+One lane                     partition  place   -1.4, -2.2 ps      n/a          -8.1      0.10      n/a  8,823      `Two lanes against one`_
+One lane                     top        place   +4.8, 0            +190.6       +3.7      0.10      n/a  6,321      `Two lanes against one`_
+Scan budget of 50 ps         partition  place   -3.2, -5.1 ps      n/a          -9.1      0.10      n/a  8,821      `Two lanes against one`_
+Scan budget of 50 ps         top        place   +5.5, 0            +161.5       +3.4      0.10      n/a  6,331      `Two lanes against one`_
+Clock tree trial             partition  clock   +2.1, 0            n/a          +10.7     n/a       n/a  9,020      `Clock tree trial`_
+Commit engine path           partition  place   -54.7, -324 ps     n/a          -6.7      0.10      n/a  8,863      `Commit engine path`_
+Commit engine path           top        place   -6.9, -6.9 ps      +214.8       +7.4      0.10      n/a  6,753      `Commit engine path`_
+Commit path shortened        partition  place   +7.5, 0            n/a          n/a       0.10      n/a  n/a        `Barred cells`_
+Commit path shortened        top        place   -101.9, -101.9 ps  +222.6       n/a       0.10      n/a  6,752      `Barred cells`_
+Barred cells                 partition  place   -1.9, -3.3 ps      n/a          -7.7      0.10      n/a  9,112      `Barred cells`_
+Barred cells                 top        place   -2.9, -11.6 ps     +208.0       +5.0      0.10      n/a  6,782      `Barred cells`_
+Crossings by clock           partition  place   +4.6, 0            n/a          -6.7      0.10      n/a  9,112      `Crossings by clock`_
+Crossings by clock           top        place   +7.8, 0            +228.8       +6.5      0.10      n/a  6,793      `Crossings by clock`_
+Row cutting, hook            partition  place   +12.4, 0           n/a          -9.2      0.10      n/a  9,099      no decision
+Row cutting, hook            top        place   +19.6, 0           +210.9       -5.8      0.10      n/a  6,912      no decision
+First route                  partition  route   +7.7, 0            n/a          +6.6      0         0    9,555      `Partition route`_
+Port buffers, routed repair  partition  route   +11.3, 0           n/a          +9.0      0         0    9,518      `Partition clock tree`_
+SRAM clock copies            partition  route   +25.1, 0           n/a          +8.9      0         0    9,531      `Partition clock tree`_
+New RTL, route               partition  clock   +3.5, 0            n/a          +7.5      n/a       n/a  9,353      `Partition clock tree`_
+New RTL, route               partition  groute  +13.7, 0           n/a          +8.5      0         n/a  9,575      `Partition route`_
+New RTL, route               partition  route   +18.5, 0           n/a          +8.3      0         0    9,575      `Partition route`_
+===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
-overflow. Cell area is in um2, without SRAMs and partitions, and includes the
+overflow up to placement, and the global router's overflow in tracks from the
+global route on. DRC is the count of the router's markers after detailed
+routing. Cell area is in um2, without SRAMs and partitions, and includes the
 scan flops and the buffers of repair.
 
 .. _First synthesis: part_first_synthesis.rst
@@ -55,3 +63,5 @@ scan flops and the buffers of repair.
 .. _Commit engine path: place_commit_engine_path.rst
 .. _Barred cells: place_flow_dont_use.rst
 .. _Crossings by clock: place_crossing_exceptions.rst
+.. _Partition clock tree: part_clock_tree.rst
+.. _Partition route: part_route.rst

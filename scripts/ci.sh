@@ -29,15 +29,18 @@ check() {
 
 # Check that the committed vectors are what the model writes
 check model python3 model/kitwe_model.py
-check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root build/ci/cases && diff -r -q --exclude=floorplan --exclude=equiv build/ci/cases tests/cases'
+check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root build/ci/cases && diff -r -q --exclude=floorplan --exclude=equiv --exclude=route build/ci/cases tests/cases'
 check designs bash -c 'python3 scripts/write_designs.py >/dev/null && git diff --exit-code designs/'
 
 # Run the testbench on the RTL of each level, with its mutants
 check part_function signoff run signoff/kitwe_part.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/part_function
 check top_function signoff run signoff/kitwe_mvx.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/top_function
 
-# Build both levels through placement
+# Build both levels through placement, and the partition through routing
 check flow make flow NUM="$threads"
+check partition_route make route-part NUM="$threads"
+check route make check-route NUM="$threads"
+check route_rejects_bad_input make check-route-bad NUM="$threads"
 
 # Hold the placed designs to their constraints and floorplan
 check part_early signoff run signoff/kitwe_part.toml --early build/kitwe_part/placed.def -j "$threads" --out build/ci/part_early
@@ -45,7 +48,7 @@ check top_early signoff run signoff/kitwe_mvx.toml --early build/kitwe_mvx/place
 check floorplan make check-floorplan NUM="$threads"
 check floorplan_rejects_bad_input make check-floorplan-bad NUM="$threads"
 
-# Prove the placed netlists equal to the RTL
+# Prove the last netlist of each level equal to the RTL
 check part_equivalence make equiv-part NUM="$threads"
 check top_equivalence make equiv-top NUM="$threads"
 check equivalence_rejects_bad_input make equiv-part-bad NUM="$threads"

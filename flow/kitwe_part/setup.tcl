@@ -38,13 +38,21 @@ set sync_patterns {*sync_stage0*}
 # Placement
 set place_density 0.72
 
+# Encoder core ports, whose registers are balanced to the mean clock arrival
+set core_input_ports {req_valid* req_data* rsp_ready* cmt_valid cmt_data*}
+set core_output_ports {req_ready* rsp_valid* rsp_data* cmt_ready}
+
 # Read the corner's views and the database or netlist of the stage before
+# The corner "SS FF" loads both as the scenes slow and fast, from a database only.
 proc load_design {corner from} {
   global design vts macros netlist sdc_file
   if {$from eq "netlist"} {
     read_kit $corner $vts $macros
     read_verilog $netlist
     link_design $design
+  } elseif {$corner eq "SS FF"} {
+    read_db $from
+    read_kit_corners $vts $macros
   } else {
     read_db $from
     read_kit_liberty $corner $vts $macros

@@ -20,18 +20,27 @@ proc read_kit {corner vts macros} {
   read_kit_liberty $corner $vts $macros
 }
 
-# Load the Liberty views of one corner
-proc read_kit_liberty {corner vts macros} {
+# Load the Liberty views of one corner, into one scene of several where it is named
+proc read_kit_liberty {corner vts macros {scene ""}} {
   global kit_lib_dir
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $vts {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
       foreach file [lsort [glob $kit_lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] {
         if {[string match *250407* $file]} continue
-        read_liberty $file
+        read_liberty {*}$options $file
       }
     }
   }
-  foreach macro $macros { read_liberty $kit_lib_dir/$macro.lib }
+  foreach macro $macros { read_liberty {*}$options $kit_lib_dir/$macro.lib }
+}
+
+# Load the slow and fast views as the scenes slow and fast
+# The SRAM views are typical only, so both scenes read the same file for them.
+proc read_kit_corners {vts macros} {
+  define_corners slow fast
+  read_kit_liberty SS $vts $macros slow
+  read_kit_liberty FF $vts $macros fast
 }
 
 # Set wire values for estimates
