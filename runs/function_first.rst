@@ -47,7 +47,9 @@ Top, control               pass                 pass                 pass
 =========================  ===================  ===================  ======================
 
 Commit ``48cda22`` added the better tests below, and ``b0359c2`` changed
-the scoreboard's release rule, which moved the draw.
+the scoreboard's release rule, which moved the draw. A clean checkout at
+``91cca07``, with the run hold of the line store, read 23 of 30 again, and
+the control draw passed.
 
 The better tests were a pictures case that spans all 60 line-store columns
 and ends in a partial row of core 2, and stall runs that hold responses and

@@ -13,26 +13,29 @@ motion and writes compressed motion. The design is implemented in ASAP7 at
 ![Top level after placement: four partitions on the long edges, the line-store banks in the middle band, the NoC buffers at the west end](doc/images/kitwe_mvx_placed.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size and meet setup at placement. Clock trees, routing, GDS and the whole
-sign-off run are not done yet. Open items stand in `signoff/pending`.
+size. The partition is also taken through its clock tree and detailed
+routing, with no router marker and positive setup and hold on the extracted
+wires. The top's clock tree and routing, GDS and the whole sign-off run are
+not done yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit `1c97a11` unless the row says otherwise: the
+Figures are from commit `03e9e7e` unless the row says otherwise: the
 testbench runs of `signoff run --only bench` (run names `+test=...`), and
-the flow of a clean checkout's `make ci`. Placement slack is at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the typical-only SRAM
-views, uncertainty and scan flops in, and ideal clocks, so it is an
-estimate until the clock tree is built.
+the flow of a clean checkout's `make ci`. Slack is at the slow corner (SS,
+0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% derates,
+10% on the typical-only SRAM views, uncertainty and scan flops in. The
+routed partition's figures use the flow's own extraction and the top's use
+ideal clocks at placement, so both are estimates until the sign-off run.
 
 | Item | Target | Result | Status |
 |---|---|---|---|
-| core_clk | 1.40 GHz (714 ps) | partition +12.6 ps, top +11.8 ps setup at placement | met at placement |
-| noc_clk | 1.00 GHz | top +251.5 ps at placement | met at placement |
+| core_clk | 1.40 GHz (714 ps) | partition routed: setup +18.5 ps, hold +8.3 ps (`runs/part_route.rst`); top +11.8 ps setup at placement (commit `1c97a11`) | met in the flow |
+| noc_clk | 1.00 GHz | top +251.5 ps at placement (commit `1c97a11`) | met at placement |
 | Scan shift | 100 MHz | shift constraints pass the early check; not timed on a layout | open |
 | Core-port delays | 290 ps in and out | in the constraints; early check `sdc` passes at both levels | met in constraints |
 | NoC port delays | 500 ps in and out | in the constraints; early check passes | met in constraints |
-| core_clk insertion | at most 650 ps through both levels | no tree built at either level | open |
+| core_clk insertion | at most 650 ps through both levels | partition: 286.5 ps at most to any flip-flop or SRAM pin, inside its 330 ps share; port registers within 7.1 ps of the mean; top tree not built | open at the top |
 | SLVT share | at most 32% of cells per level | 0 cells at both levels (SLVT not read) | met at placement |
 | Partition utilization | 63% | floorplan sized at 63%; 68.7% after placement with scan, taps and repair | over, listed |
 | Top channels | at most 12 um | 11.66 um between the partitions of an edge | met |
@@ -40,11 +43,12 @@ estimate until the clock tree is built.
 | Candidate throughput | one list per lane every 4 cycles | 3.904 cycles per list (`+test=workload`) | met |
 | Request to candidate set | at most 12 cycles | 12 cycles (`+test=latency`) | met |
 | Line handoff | at most 10 cycles | 51 cycles as the testbench measures it at the ports (`+test=latency`), 6 cycles from commit to grant in the crossbar's own cycle table | missed, listed |
+| Router markers | none | partition 0 after detailed routing; top not routed | open at the top |
 | Testbench | every run passes | 12 of 12 runs pass on the RTL | met |
 | Mutants, partition | 26 of 30 and 14 of 20 | pass (3 survivors) | met |
-| Mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and the control draw passed, at commit `b0359c2` | missed, listed |
+| Mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and the control draw passed (commit `91cca07`) | missed, listed |
 | Coverage | 90% of lines and branches | top 99.7% and 99.2%, partition 99.8% and 99.6% | met |
-| Equivalence | placed netlist equal to the RTL | proved at both levels (`make equiv-part`, `make equiv-top`) | met |
+| Equivalence | last netlist equal to the RTL | routed partition and placed top proved (`make equiv-part`, `make equiv-top`) | met |
 
 | Level | Lanes | Synthesized cells | Placed cells | Die (um) |
 |---|---|---|---|---|
@@ -61,13 +65,16 @@ accepted range of 1 to 3 (`runs/lanes_choice.rst`).
 |---|---|
 | `make ci` | the landing checks, as CI runs them (about 25 minutes on 8 threads) |
 | `make flow` | synthesis and placement of both levels into `build/` |
+| `make route-part` | the partition's clock tree, global and detailed routing |
 | `make equiv-part`, `make equiv-top` | equivalence of the placed netlists with the RTL |
 | `make cases` | the testbench vectors, written by the reference model |
 | `make model` | the protocol models of the line store (outside CI, needs `rumur`) |
 
 The test command is `make ci`. It checks the reference model and the
 committed vectors, runs `signoff run --only lock,design,bench,coverage,mutants` at
-both levels, builds both levels through placement, runs
+both levels, builds both levels through placement and the partition
+through detailed routing (failing on a router marker or negative slack that
+the pending list does not name), runs
 `signoff run --early` on each placed design, holds the placed designs to
 the floorplan and scan targets (`scripts/check_floorplan.py`, with a
 rejected bad input), and proves the placed netlists equal to the RTL. It
@@ -105,7 +112,13 @@ from the committed files.
 * The top's mutant score is 23 of 30 against a bar of 26. Most survivors lie
   in the NoC write-buffer bookkeeping, or change timing or order without
   changing any output (`runs/function_first.rst`).
-* Clock trees, routing, GDS, power and IR drop, and the whole sign-off run
-  of both levels. The kit update by ECO has not started.
+* The top's clock tree and routing, GDS at both levels, power and IR drop,
+  and the whole sign-off run of both levels. The kit update by ECO has not
+  started.
+* The plan's lower bound of 620 ps on the core-port registers' insertion
+  cannot be met by the partition alone: its port registers are clocked 243
+  to 255 ps inside it, about 500 ps from the top's pin with the planned
+  250 ps at the top. The top's tree has to add the rest, and the SRAM pins
+  must then stay under 650 ps (`runs/part_clock_tree.rst`).
 * The partition's placed utilization is 68.7% against the 63% that sized
   it.
