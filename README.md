@@ -30,8 +30,8 @@ ideal clocks at placement, so both are estimates until the sign-off run.
 
 | Item | Target | Result | Status |
 |---|---|---|---|
-| core_clk | 1.40 GHz (714 ps) | partition routed: setup +18.5 ps, hold +8.3 ps (`runs/part_route.rst`); top +11.8 ps setup at placement (commit `1c97a11`) | met in the flow |
-| noc_clk | 1.00 GHz | top +251.5 ps at placement (commit `1c97a11`) | met at placement |
+| core_clk | 1.40 GHz (714 ps) | partition routed: setup +18.5 ps, hold +8.3 ps (`runs/part_route.rst`); top +9.2 ps setup at placement | met in the flow |
+| noc_clk | 1.00 GHz | top +201.7 ps at placement | met at placement |
 | Scan shift | 100 MHz | shift constraints pass the early check; not timed on a layout | open |
 | Core-port delays | 290 ps in and out | in the constraints; early check `sdc` passes at both levels | met in constraints |
 | NoC port delays | 500 ps in and out | in the constraints; early check passes | met in constraints |
