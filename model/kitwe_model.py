@@ -42,7 +42,8 @@ CFG_CTU_START = 5
 
 # Word formats: (name, lsb, width, signed)
 
-RECORD_FIELDS = (
+# The record and the merge candidate share their motion fields
+MOTION_FIELDS = (
     ("mv0x", 0, 18, True),
     ("mv0y", 18, 18, True),
     ("mv1x", 36, 18, True),
@@ -51,6 +52,9 @@ RECORD_FIELDS = (
     ("ref1", 76, 4, False),
     ("dir", 80, 2, False),
     ("bcw", 82, 3, False),
+)
+
+RECORD_FIELDS = MOTION_FIELDS + (
     ("affine", 85, 1, False),
     ("ibc", 86, 1, False),
     ("hpel", 87, 1, False),
@@ -87,15 +91,7 @@ COMMIT_END_OF_CTU = 120
 COMMIT_HISTORY = 121
 COMMIT_WIDTH = 128
 
-CANDIDATE_FIELDS = (
-    ("mv0x", 0, 18, True),
-    ("mv0y", 18, 18, True),
-    ("mv1x", 36, 18, True),
-    ("mv1y", 54, 18, True),
-    ("ref0", 72, 4, False),
-    ("ref1", 76, 4, False),
-    ("dir", 80, 2, False),
-    ("bcw", 82, 3, False),
+CANDIDATE_FIELDS = MOTION_FIELDS + (
     ("hpel", 85, 1, False),
     ("source", 86, 3, False),
 )
