@@ -45,6 +45,9 @@ SRAM clock copies            partition  route   +25.1, 0           n/a          
 New RTL, route               partition  clock   +3.5, 0            n/a          +7.5      n/a       n/a  9,353      `Partition clock tree`_
 New RTL, route               partition  groute  +13.7, 0           n/a          +8.5      0         n/a  9,575      `Partition route`_
 New RTL, route               partition  route   +18.5, 0           n/a          +8.3      0         0    9,575      `Partition route`_
+Clean checkout 03e9e7e       partition  place   -3.3, -6.7 ps      n/a          -7.0      0.10      n/a  9,076      `Clean checkout`_
+Clean checkout 03e9e7e       partition  route   +18.5, 0           n/a          +8.3      0         0    9,575      `Clean checkout`_
+Clean checkout 03e9e7e       top        place   +9.2, 0            +201.7       -3.5      0.10      n/a  6,935      `Clean checkout`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
@@ -52,6 +55,12 @@ overflow up to placement, and the global router's overflow in tracks from the
 global route on. DRC is the count of the router's markers after detailed
 routing. Cell area is in um2, without SRAMs and partitions, and includes the
 scan flops and the buffers of repair.
+
+The clean-checkout rows come from ``bash .ci/run`` on a fresh clone of
+commit ``03e9e7e``, which passed all 16 of its checks; the README's figures
+are from that run. Placement hold is a preview with ideal clocks. The
+functional runs (testbench, coverage and mutants) are recorded in
+`Function first`_, and the equivalence proofs in `Equivalence first`_.
 
 .. _First synthesis: part_first_synthesis.rst
 .. _Lane count: lanes_choice.rst
@@ -65,3 +74,6 @@ scan flops and the buffers of repair.
 .. _Crossings by clock: place_crossing_exceptions.rst
 .. _Partition clock tree: part_clock_tree.rst
 .. _Partition route: part_route.rst
+.. _Clean checkout: clean_checkout.rst
+.. _Function first: function_first.rst
+.. _Equivalence first: equiv_first.rst

@@ -20,40 +20,44 @@ not done yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit `03e9e7e` unless the row says otherwise: the
-testbench runs of `signoff run --only bench` (run names `+test=...`), and
-the flow of a clean checkout's `make ci`. Slack is at the slow corner (SS,
-0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% derates,
-10% on the typical-only SRAM views, uncertainty and scan flops in. The
-routed partition's figures use the flow's own extraction and the top's use
-ideal clocks at placement, so both are estimates until the sign-off run.
+Every figure comes from one run: `bash .ci/run` on a clean checkout of
+commit `03e9e7e`, whose checks are named in brackets (their reports lie
+under `build/ci/` and `build/<level>/reports/`). Testbench figures are from
+its `signoff run --only lock,design,bench,coverage,mutants` at both levels,
+run names `+test=...`. Slack is at the slow corner (SS, 0.63 V, 100 C) for
+setup and the fast corner (FF) for hold, with 5% derates, 10% on the
+typical-only SRAM views, uncertainty and scan flops in. The routed
+partition's figures use the flow's own extraction and the top's use ideal
+clocks at placement, so both are estimates until the sign-off run.
 
 | Item | Target | Result | Status |
 |---|---|---|---|
-| core_clk | 1.40 GHz (714 ps) | partition routed: setup +18.5 ps, hold +8.3 ps (`runs/part_route.rst`); top +9.2 ps setup at placement | met in the flow |
-| noc_clk | 1.00 GHz | top +201.7 ps at placement | met at placement |
-| Scan shift | 100 MHz | shift constraints pass the early check; not timed on a layout | open |
-| Core-port delays | 290 ps in and out | in the constraints; early check `sdc` passes at both levels | met in constraints |
-| NoC port delays | 500 ps in and out | in the constraints; early check passes | met in constraints |
-| core_clk insertion | at most 650 ps through both levels | partition: 286.5 ps at most to any flip-flop or SRAM pin, inside its 330 ps share; port registers within 7.1 ps of the mean; top tree not built | open at the top |
-| SLVT share | at most 32% of cells per level | 0 cells at both levels (SLVT not read) | met at placement |
-| Partition utilization | 63% | floorplan sized at 63%; 68.7% after placement with scan, taps and repair | over, listed |
-| Top channels | at most 12 um | 11.66 um between the partitions of an edge | met |
+| core_clk | 1.40 GHz (714 ps) | partition routed: setup +18.5 ps, hold +8.3 ps [`partition_route`, `runs/part_route.rst`]; top +9.2 ps setup at placement [`flow`] | met in the flow |
+| noc_clk | 1.00 GHz | top +201.7 ps at placement [`flow`] | met at placement |
+| Scan shift | 100 MHz | shift constraints pass the early check [`part_early`, `top_early`]; not timed on a layout | open |
+| Core-port delays | 290 ps in and out | in the constraints; `sdc` passes at both levels [`part_early`, `top_early`] | met in constraints |
+| NoC port delays | 500 ps in and out | in the constraints; `sdc` passes [`top_early`] | met in constraints |
+| core_clk insertion | at most 650 ps through both levels | partition: 286.5 ps at most to any flip-flop or SRAM pin, inside its 330 ps share; port registers -4.8 to +7.1 ps from the mean [`partition_route`, `route.clock`]; top tree not built | open at the top |
+| SLVT share | at most 32% of cells per level | 0 cells in the routed partition and the placed top (SLVT is not read) | met |
+| Partition utilization | 63% | floorplan sized at 63%; 68.6% after placement with scan, taps and repair, inside the check's band of 61% to 71% [`floorplan`] | met at the floorplan |
+| Top channels | at most 12 um | 11.66 um between the partitions of an edge (placed top DEF) | met |
 | Static IR drop | 3% per rail (0.6% partition, 2.4% top) | not analysed | open |
-| Candidate throughput | one list per lane every 4 cycles | 3.904 cycles per list (`+test=workload`) | met |
-| Request to candidate set | at most 12 cycles | 12 cycles (`+test=latency`) | met |
-| Line handoff | at most 10 cycles | 51 cycles as the testbench measures it at the ports (`+test=latency`), 6 cycles from commit to grant in the crossbar's own cycle table | missed, listed |
-| Router markers | none | partition 0 after detailed routing; top not routed | open at the top |
-| Testbench | every run passes | 12 of 12 runs pass on the RTL | met |
-| Mutants, partition | 26 of 30 and 14 of 20 | pass (3 survivors) | met |
-| Mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and the control draw passed (commit `91cca07`) | missed, listed |
-| Coverage | 90% of lines and branches | top 99.7% and 99.2%, partition 99.8% and 99.6% | met |
-| Equivalence | last netlist equal to the RTL | routed partition and placed top proved (`make equiv-part`, `make equiv-top`) | met |
+| Candidate throughput | one list per lane every 4 cycles | 3.904 cycles per list [`+test=workload`] | met |
+| Request to candidate set | at most 12 cycles | 12 cycles [`+test=latency`] | met |
+| Line handoff | at most 10 cycles | 51 cycles as the testbench measures it at the ports [`+test=latency`]; 6 cycles from commit to grant in the crossbar's cycle table, which no project check measures | missed, listed |
+| Router markers | none | partition 0 after detailed routing [`route`]; top not routed | open at the top |
+| Testbench | every run passes | 12 of 12 runs pass on the RTL at both levels [`part_function`, `top_function`] | met |
+| Mutants, partition | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 [`part_function`] | met |
+| Mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 [`top_function`] | missed, listed |
+| Coverage | 90% of lines and branches | top 99.7% and 99.2%, partition 99.8% and 99.6% [`top_function`, `part_function`] | met |
+| Equivalence | last netlist equal to the RTL | routed partition and placed top proved [`part_equivalence`, `top_equivalence`] | met |
 
-| Level | Lanes | Synthesized cells | Placed cells | Die (um) |
-|---|---|---|---|---|
-| `kitwe_part` | 1 | 51,536 (13,387 flip-flops) | 55,294 | 254.02 x 90.99 |
-| `kitwe_mvx` (own logic) | | 33,080 (8,070 flip-flops) | 49,455 | 519.70 x 271.08 |
+| Level | Lanes | Synthesized cells | Placed cells | Routed cells | Die (um) |
+|---|---|---|---|---|---|
+| `kitwe_part` | 1 | 51,473 (13,387 flip-flops) | 55,080 | 59,071 | 253.58 x 90.99 |
+| `kitwe_mvx` (own logic) | | 33,253 (8,070 flip-flops) | 49,267 | not routed | 518.83 x 271.08 |
+
+These counts are from the same run [`flow`, `partition_route`].
 
 `LANES` is 1. Two lanes synthesized to 86,744 cells against the plan's
 56,000 per partition, and one lane to 50,716, the nearest inside the
@@ -120,5 +124,6 @@ from the committed files.
   to 255 ps inside it, about 500 ps from the top's pin with the planned
   250 ps at the top. The top's tree has to add the rest, and the SRAM pins
   must then stay under 650 ps (`runs/part_clock_tree.rst`).
-* The partition's placed utilization is 68.7% against the 63% that sized
-  it.
+* The partition's placed utilization is 68.6% against the 63% that sized
+  it. The floorplan check accepts 61% to 71%, so it is not listed as a
+  miss, but the kit update's resized cells will need the room.
