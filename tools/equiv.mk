@@ -8,15 +8,9 @@ space = $(empty) $(empty)
 
 .PHONY: equiv-part equiv-top equiv-part-bad
 
-# Write the placed netlist of each level
+# Write the placed netlist of the partition, which the rejected-input check changes
 $(PART_DIR)/placed.v: $(PART_DIR)/placed.odb flow/kitwe_part/netlist.tcl
 	$(call run_stage,$(@D),netlist,$(PNR_RUN) flow/kitwe_part/netlist.tcl)
-
-$(PART_DIR)/routed.v: $(PART_DIR)/routed.odb flow/kitwe_part/netlist.tcl
-	$(call run_stage,$(@D),netlist_routed,NETLIST_STAGE=routed $(PNR_RUN) flow/kitwe_part/netlist.tcl)
-
-$(TOP_DIR)/placed.v: $(TOP_DIR)/placed.odb flow/kitwe_mvx/netlist.tcl
-	$(call run_stage,$(@D),netlist,$(PNR_RUN) flow/kitwe_mvx/netlist.tcl)
 
 # Prepare one check: reference, netlist copy, stages and job file
 # The checker refuses inputs in its own folder and paths through a link, so inputs go to in/ and the job runs in the real folder.
@@ -59,19 +53,19 @@ define equiv_run
 	  echo "equiv: $(2) ended with exit code $$code in $$(( $$(date +%s) - start )) s"
 endef
 
-# Partition, from its routed netlist with the clock tree and every repair
-equiv-part: $(PART_DIR)/routed.v $(PART_DIR)/synth.v
-	$(call equiv_prepare,$(PART_DIR)/equiv,$(PART_DIR),kitwe_part,$(PART_DIR)/routed.v,$(PART_MACRO_LIBS),core_clk,,)
+# Partition, from its final netlist with the clock tree and every repair
+equiv-part: $(PART_DIR)/final.v $(PART_DIR)/synth.v
+	$(call equiv_prepare,$(PART_DIR)/equiv,$(PART_DIR),kitwe_part,$(PART_DIR)/final.v,$(PART_MACRO_LIBS),core_clk,,)
 	$(call equiv_run,$(PART_DIR)/equiv,equiv-part)
-	@test "$$(cat $(PART_DIR)/equiv/exit_code)" = 0 || { echo "equiv-part: FAILED, the routed partition is not proved equal to the RTL"; exit 1; }
+	@test "$$(cat $(PART_DIR)/equiv/exit_code)" = 0 || { echo "equiv-part: FAILED, the final partition is not proved equal to the RTL"; exit 1; }
 	@echo "equiv-part: passed"
 
 # Top, with the partition as a box compared at its pins
 # The clocks are asynchronous, so the control rule is turned off and the crossings are left to the crossing check.
-equiv-top: $(TOP_DIR)/placed.v $(TOP_DIR)/synth.v
-	$(call equiv_prepare,$(TOP_DIR)/equiv,$(TOP_DIR),kitwe_mvx,$(TOP_DIR)/placed.v,$(TOP_MACRO_LIBS),core_clk noc_clk,echo "control_rule: off";,--blackbox kitwe_part)
+equiv-top: $(TOP_DIR)/final.v $(TOP_DIR)/synth.v
+	$(call equiv_prepare,$(TOP_DIR)/equiv,$(TOP_DIR),kitwe_mvx,$(TOP_DIR)/final.v,$(TOP_MACRO_LIBS),core_clk noc_clk,echo "control_rule: off";,--blackbox kitwe_part)
 	$(call equiv_run,$(TOP_DIR)/equiv,equiv-top)
-	@test "$$(cat $(TOP_DIR)/equiv/exit_code)" = 0 || { echo "equiv-top: FAILED, the placed top is not proved equal to the RTL"; exit 1; }
+	@test "$$(cat $(TOP_DIR)/equiv/exit_code)" = 0 || { echo "equiv-top: FAILED, the final top is not proved equal to the RTL"; exit 1; }
 	@echo "equiv-top: passed"
 
 # Show that the check rejects a partition netlist with one gate changed
