@@ -67,7 +67,7 @@ set_input_delay {*}$noc_outside -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$noc_outside -max 50 [get_ports {scan_out[35]}]
 set_output_delay {*}$noc_outside -min 0 [get_ports {scan_out[35]}]
 
-# scan_out is don't-care in functional use, so its paths are timed in shift mode alone.
+# The scan outputs carry no function in this mode, so their paths are timed in shift mode alone.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Resets

@@ -65,15 +65,13 @@ set_output_delay {*}$noc_outside -max 3000 [get_ports {scan_out[35]}]
 set_output_delay {*}$noc_outside -min 0 [get_ports {scan_out[35]}]
 
 # Resets
-# In test mode the resets also bypass their synchronizers, so each is timed from its own clock like a scan input.
-# Their asynchronous paths into the synchronizers keep the bound of functional mode and drop hold for the same reason.
+# The tester holds both resets released for the whole shift, because a reset would clear the chains, so they are constants here.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports noc_rst_n]
 set_input_delay -clock core_clk -max 3000 [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 set_input_delay -clock noc_clk -max 3000 [get_ports noc_rst_n]
 set_input_delay -clock noc_clk -min 0 [get_ports noc_rst_n]
-set reset_clears [get_pins *sync_stage*/RESETN]
-set_max_delay 714 -ignore_clock_latency -from $resets -to $reset_clears
-set_false_path -hold -from $resets -to $reset_clears
 
 # Clock crossings
 # Gray pointers and burst control cross only into the first stage of a two-stage synchronizer.

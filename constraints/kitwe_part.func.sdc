@@ -37,10 +37,11 @@ set_load 4 [concat $core_outputs $top_outputs $scan_outputs]
 set outside [at_mean_arrival core_clk]
 
 # Encoder core side
+# The hold budgets are 40 ps tighter than the cores need. At the top these ports are timed with about 630 ps of clock latency on each side, whose 5% derates take 40 ps more than the partition's own tree does here, and the top has no room to add delay on these nets.
 set_input_delay {*}$outside -max 290 $core_inputs
-set_input_delay {*}$outside -min 0 $core_inputs
+set_input_delay {*}$outside -min -40 $core_inputs
 set_output_delay {*}$outside -max 290 $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
+set_output_delay {*}$outside -min -40 $core_outputs
 
 # Line store, collocated and compressed-motion side
 # These are registered on both sides. The top keeps 400 ps for its wire across the band and the partition 289 ps.
@@ -61,5 +62,5 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 50 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-# scan_out is don't-care in functional use, so its paths are timed in shift mode alone.
+# The scan outputs carry no function in this mode, so their paths are timed in shift mode alone.
 set_false_path -to $scan_outputs

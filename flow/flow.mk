@@ -55,14 +55,15 @@ $(PART_DIR)/placed.odb: $(PART_DIR)/place.stamp
 	$(call run_stage,$(@D),floorplan,$(PNR_RUN) flow/kitwe_part/floorplan.tcl)
 	$(call run_stage,$(@D),place,$(PNR_RUN) flow/kitwe_part/place.tcl)
 
-$(PART_DIR)/abstract.stamp: $(PART_DIR)/placed.odb FORCE
-	$(call stamp,$(PART_DIR)/placed.odb constraints/kitwe_part.func.sdc $(FLOW_LIB) flow/kitwe_part/setup.tcl flow/kitwe_part/abstract.tcl,SS TT FF)
+$(PART_DIR)/abstract.stamp: $(PART_DIR)/final.odb FORCE
+	$(call stamp,$(PART_DIR)/final.odb $(PART_DIR)/final.spef constraints/kitwe_part.func.sdc $(FLOW_LIB) flow/kitwe_part/setup.tcl flow/kitwe_part/abstract.tcl scripts/open_pin_windows.py,SS TT FF)
 
 # Write each corner's timing view in a session of its own, because a session with several corners gives every view the slow clock-to-output.
 $(PART_DIR)/kitwe_part.lef: $(PART_DIR)/abstract.stamp
 	$(call run_stage,$(@D),abstract_SS,FLOW_CORNER=SS $(PNR_RUN) flow/kitwe_part/abstract.tcl)
 	$(call run_stage,$(@D),abstract_TT,FLOW_CORNER=TT $(PNR_RUN) flow/kitwe_part/abstract.tcl)
 	$(call run_stage,$(@D),abstract_FF,FLOW_CORNER=FF $(PNR_RUN) flow/kitwe_part/abstract.tcl)
+	$(PYTHON) scripts/open_pin_windows.py $(@D)/kitwe_part.closed.lef $@
 
 # Top
 $(TOP_DIR)/synth.stamp: FORCE
@@ -73,8 +74,14 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	@printf '%s\n' $(RTL_FILES) > $(@D)/rtl.f
 	$(call run_stage,$(@D),synth,SYNTH_TOP=kitwe_mvx SYNTH_BLACKBOX=kitwe_part SYNTH_OUT=$(@D) SYNTH_FILE_LIST=$(@D)/rtl.f SYNTH_SDC=constraints/kitwe_mvx.func.sdc SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" $(SYNTH_RUN))
 
-$(TOP_DIR)/place.stamp: $(TOP_DIR)/synth.v $(PART_DIR)/kitwe_part.lef FORCE
-	$(call stamp,$(TOP_DIR)/synth.v $(PART_DIR)/kitwe_part.lef $(PART_DIR)/kitwe_part_SS.lib constraints/kitwe_mvx.func.sdc $(FLOW_LIB) $(wildcard flow/kitwe_mvx/*.tcl),)
+TOP_PLACE_SCRIPTS = $(addprefix flow/kitwe_mvx/,setup.tcl floorplan.tcl grid.tcl place.tcl)
+
+$(TOP_DIR)/fakeregfile_128x64.lef: $(KIT_DIR)/lef/fakeregfile_128x64.lef scripts/macro_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/macro_lef.py $< $@
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/synth.v $(PART_DIR)/kitwe_part.lef $(TOP_DIR)/fakeregfile_128x64.lef FORCE
+	$(call stamp,$(TOP_DIR)/synth.v $(PART_DIR)/kitwe_part.lef $(TOP_DIR)/fakeregfile_128x64.lef $(PART_DIR)/kitwe_part_SS.lib $(PART_DIR)/reports/route.clock constraints/kitwe_mvx.func.sdc $(FLOW_LIB) $(TOP_PLACE_SCRIPTS),)
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call run_stage,$(@D),floorplan,$(PNR_RUN) flow/kitwe_mvx/floorplan.tcl)
@@ -100,10 +107,68 @@ $(PART_DIR)/routed.odb: $(PART_DIR)/route.stamp
 
 $(PART_DIR)/routed.def: $(PART_DIR)/routed.odb
 
-# Router markers and slack of the routed partition
+# Partition fill and hand-off views
+.PHONY: final-part gds-part
+final-part: $(PART_DIR)/final.odb
+gds-part: $(PART_DIR)/final.gds
+
+$(PART_DIR)/final.stamp: $(PART_DIR)/routed.odb FORCE
+	$(call stamp,$(PART_DIR)/routed.odb $(FLOW_LIB) flow/kitwe_part/setup.tcl flow/kitwe_part/final.tcl,)
+
+$(PART_DIR)/final.odb: $(PART_DIR)/final.stamp
+	$(call run_stage,$(@D),final,$(PNR_RUN) flow/kitwe_part/final.tcl)
+
+$(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef: $(PART_DIR)/final.odb
+
+# Stream the layout with the cells' own GDS, leaving the SRAMs as the black boxes that the kit ships
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+KIT_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+MERGE = $(KLAYOUT_PYTHON) scripts/merge_gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt
+
+$(PART_DIR)/final.gds: $(PART_DIR)/final.odb scripts/merge_gds.py
+	$(call run_stage,$(@D),gds,$(MERGE) --def $(PART_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef) \
+	  $(addprefix --gds ,$(KIT_GDS)) --out $@)
+
+# Top clock tree, routing and hand-off views, on the routed partition's views
+.PHONY: cts-top route-top final-top gds-top
+TOP_PART_VIEWS = $(PART_DIR)/kitwe_part.lef $(PART_DIR)/kitwe_part_SS.lib $(PART_DIR)/kitwe_part_FF.lib $(PART_DIR)/reports/route.clock
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/routed.odb
+final-top: $(TOP_DIR)/final.odb
+gds-top: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
+	$(call stamp,$(TOP_DIR)/placed.odb $(TOP_PART_VIEWS) constraints/kitwe_mvx.func.sdc $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/clock.tcl,SS FF)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	$(call run_stage,$(@D),clock,$(PNR_RUN) flow/kitwe_mvx/clock.tcl)
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
+	$(call stamp,$(TOP_DIR)/cts.odb constraints/kitwe_mvx.func.sdc $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/global_route.tcl flow/kitwe_mvx/detailed_route.tcl,SS FF)
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
+	$(call run_stage,$(@D),global_route,$(PNR_RUN) flow/kitwe_mvx/global_route.tcl)
+	$(call run_stage,$(@D),detailed_route,$(PNR_RUN) flow/kitwe_mvx/detailed_route.tcl)
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/routed.odb FORCE
+	$(call stamp,$(TOP_DIR)/routed.odb $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/final.tcl,)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(call run_stage,$(@D),final,$(PNR_RUN) flow/kitwe_mvx/final.tcl)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+# Stream the top with the partition's own GDS in place of its abstract
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PART_DIR)/final.gds scripts/merge_gds.py
+	$(call run_stage,$(@D),gds,$(MERGE) --def $(TOP_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef $(TOP_DIR)/fakeregfile_128x64.lef $(PART_DIR)/kitwe_part.lef) \
+	  $(addprefix --gds ,$(KIT_GDS) $(PART_DIR)/final.gds) --out $@)
+
+# Router markers and slack of each routed level
 .PHONY: check-route check-route-bad
-check-route: $(PART_DIR)/routed.odb
+check-route: $(PART_DIR)/routed.odb $(TOP_DIR)/routed.odb
 	$(PYTHON) scripts/check_route.py kitwe_part
+	$(PYTHON) scripts/check_route.py kitwe_mvx
 
 # Show that the check rejects markers and a negative slack
 check-route-bad:

@@ -61,9 +61,11 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# The flow's copy of the register-file LEF, whose M4 supply stripes start clear of the signal pins
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lef = "build/kitwe_mvx/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "kitwe_part"

@@ -93,6 +93,17 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Reserved bits of the request and commit words, which the interface defines as 0 and the partition never reads.
+[[allow]]
+what = "unread_input"
+names = ["req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]", "req_data[57]", "req_data[58]", "cmt_data[122]", "cmt_data[123]", "cmt_data[124]", "cmt_data[125]", "cmt_data[126]", "cmt_data[127]"]
+reason = "reserved bits of the request word (62:22 of a CU request, unused by every configuration packet) and of the commit word's control byte"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level has the same test ports, and only the top's reset synchronizers have a test-mode bypass"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

@@ -44,6 +44,7 @@ if {[llength $line_banks] != 8 || [llength $fifos] != 2} {
 
 # Place the line-store banks upright in four pairs across the band
 # Each pair faces one channel, where the crossbar stage of both banks is placed.
+# The banks and FIFOs are left for place_macro to shift onto the routing tracks, since their M4 pins are reachable only on a track.
 lassign [master_size fakeram_256x128] bank_width bank_height
 set bank_y [expr {$part_height + ($band_height - $bank_height) / 2}]
 set slot [expr {($width - $noc_zone) / 4}]
@@ -51,15 +52,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set centre [expr {$noc_zone + ($pair + 0.5) * $slot}]
   set west_x [expr {round(($centre - $pair_channel / 2 - $bank_width) / $width_step) * $width_step}]
   set east_bank_x [expr {$west_x + $bank_width + $pair_channel}]
-  place_macro -macro_name [lindex $line_banks [expr {2 * $pair}]] -location [list $west_x $bank_y] -orientation MY -exact
-  place_macro -macro_name [lindex $line_banks [expr {2 * $pair + 1}]] -location [list $east_bank_x $bank_y] -orientation R0 -exact
+  place_macro -macro_name [lindex $line_banks [expr {2 * $pair}]] -location [list $west_x $bank_y] -orientation MY
+  place_macro -macro_name [lindex $line_banks [expr {2 * $pair + 1}]] -location [list $east_bank_x $bank_y] -orientation R0
 }
 
 # Place the NoC FIFOs at the west end of the band, pins toward the AXI pins
 lassign [master_size fakeregfile_128x64] fifo_width fifo_height
 set fifo_gap [expr {($band_height - 2 * $fifo_height) / 3}]
-place_macro -macro_name [lindex $fifos 0] -location [list $noc_zone [expr {$part_height + $fifo_gap}]] -orientation R0 -exact
-place_macro -macro_name [lindex $fifos 1] -location [list $noc_zone [expr {$part_height + 2 * $fifo_gap + $fifo_height}]] -orientation R0 -exact
+place_macro -macro_name [lindex $fifos 0] -location [list $noc_zone [expr {$part_height + $fifo_gap}]] -orientation R0
+place_macro -macro_name [lindex $fifos 1] -location [list $noc_zone [expr {$part_height + 2 * $fifo_gap + $fifo_height}]] -orientation R0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }

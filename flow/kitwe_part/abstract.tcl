@@ -2,7 +2,7 @@
 
 source flow/kitwe_part/setup.tcl
 set corner $::env(FLOW_CORNER)
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 read_kit_liberty $corner $vts $macros
 
 # Drop the driving cells before timing the model
@@ -13,12 +13,14 @@ set model_sdc $build_dir/abstract.$corner.sdc
 set out [open $model_sdc w]
 puts $out [join $lines "\n"]
 close $out
+set ::clock_tree_built 1
 read_sdc $model_sdc
-set_kit_wire_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 # Write the timing view of this corner, and the LEF once
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+# The obstructions cover the pins too, and the flow opens windows around them afterwards.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.closed.lef
 }

@@ -15,6 +15,10 @@ detailed_route -output_drc $report_dir/route_drc.rpt -top_routing_layer $max_lay
 run_hook route_repair
 run_hook route_check
 
+# Save the routed design before extraction, which drops the router's patches
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def
+
 # Time the routed wires
 # The timer sees extracted wires only once they come back through a SPEF file.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -25,6 +29,3 @@ report_scenes route $report_dir {slow fast}
 report_clock_arrival route $report_dir [get_ports $core_input_ports] [get_ports $core_output_ports]
 report_row_space route $report_dir
 check_antennas
-
-write_db $build_dir/routed.odb
-write_def $build_dir/routed.def

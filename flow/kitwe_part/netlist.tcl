@@ -1,12 +1,8 @@
-# Partition netlist
+# Partition placed netlist
 
 source flow/kitwe_part/setup.tcl
-set stage placed
-if {[info exists ::env(NETLIST_STAGE)]} {
-  set stage $::env(NETLIST_STAGE)
-}
-load_design SS $build_dir/$stage.odb
+load_design SS $build_dir/placed.odb
 
-# Write the netlist of the stage
+# Write the netlist of the placed stage
 # Tap cells have no signal pins and no function, so they are left out.
-write_verilog -remove_cells TAPCELL_ASAP7_75t_R $build_dir/$stage.v
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $build_dir/placed.v

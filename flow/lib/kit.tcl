@@ -16,7 +16,13 @@ proc read_kit {corner vts macros} {
     set tag [dict get {RVT R LVT L SLVT SL} $vt]
     read_lef $kit_lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
   }
-  foreach macro $macros { read_lef $kit_lef_dir/$macro.lef }
+  foreach macro $macros {
+    if {[info exists ::macro_lefs] && [dict exists $::macro_lefs $macro]} {
+      read_lef [dict get $::macro_lefs $macro]
+    } else {
+      read_lef $kit_lef_dir/$macro.lef
+    }
+  }
   read_kit_liberty $corner $vts $macros
 }
 

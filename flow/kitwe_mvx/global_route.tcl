@@ -1,0 +1,31 @@
+# Top global route
+
+source flow/kitwe_mvx/setup.tcl
+load_design {SS FF} $build_dir/cts.odb
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# Route signals on M2 to M7, and the clock trunks on M5 to M7 as their estimates assume
+set_routing_layers -signal $min_layer-$max_layer -clock M5-$max_layer
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route $report_dir
+report_scenes global_route $report_dir {slow fast}
+
+# Repair on the global routes in two rounds, rerouting only the nets that changed
+# One round leaves a few late ends, because the hold buffers and legalizing move cells after the setup repair.
+# Setup aims 15 ps past zero to leave room for the kit update's extra wire capacitance.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 15
+  repair_timing -hold -hold_margin 4
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+}
+check_placement
+estimate_parasitics -global_routing
+report_stage global_route_repaired $report_dir
+report_scenes global_route_repaired $report_dir {slow fast}
+
+write_db $build_dir/grouted.odb
