@@ -174,6 +174,28 @@ def memory_image(rng, collocated_areas):
     return memory
 
 
+def wide_component(rng):
+    # Spread the magnitudes over every exponent, so that scaling clips at every shift
+    bits = rng.randrange(19)
+    magnitude = rng.randint(1 << bits >> 1, (1 << bits) - 1) if bits else 0
+    return max(MV_MIN, min(MV_MAX, -magnitude if rng.random() < 0.5 else magnitude))
+
+
+def fill_wide(rng, memory, base, ctus):
+    for word in range(base // 8, base // 8 + ctus * CTU_BYTES // 8):
+        direction = rng.choice((0, 1, 2, 3, 3, 3))
+        record = Record(
+            mv0x=wide_component(rng) if direction & 1 else 0,
+            mv0y=wide_component(rng) if direction & 1 else 0,
+            mv1x=wide_component(rng) if direction & 2 else 0,
+            mv1y=wide_component(rng) if direction & 2 else 0,
+            ref0=rng.randrange(4) if direction & 1 else 0,
+            ref1=rng.randrange(4) if direction & 2 else 0,
+            dir=direction,
+        )
+        memory[word] = compress_record(record)
+
+
 def random_component(rng):
     draw = rng.random()
     if draw < 0.5:
@@ -655,7 +677,27 @@ def case_pictures(seed):
                 scale=scale_table((256,), (256,)), lag=2),
     ]
     areas = [(picture.col_base, picture.rows() * picture.columns()) for picture in pictures]
-    case = Case("pictures", seed, memory_image(rng, areas))
+    memory = memory_image(rng, areas)
+
+    # Pictures of one, one and four rows, then two, one and three, with large factors over collocated
+    # vectors of every size
+    pictures += [
+        Picture(384, 128, 1, col_base=0x00C00, out_base=0x20C00,
+                scale=scale_table((2048, -1500), (-2048,)), lag=2),
+        Picture(384, 104, 0, col_base=0x00C00, out_base=0x21200,
+                scale=scale_table((-4096, 3000), (4095,)), lag=2),
+        Picture(384, 488, 1, col_base=0x04800, out_base=0x21800,
+                scale=scale_table((2048, -2048, 4095, -3000), (-2048, 1500)), lag=2),
+        Picture(384, 256, 0, col_base=0x04800, out_base=0x23000,
+                scale=scale_table((1024, -4096), (3072,)), lag=2),
+        Picture(384, 128, 1, col_base=0x04800, out_base=0x26800,
+                scale=scale_table((-2048,), (2048,)), lag=2),
+        Picture(384, 384, 0, col_base=0x04800, out_base=0x26E00,
+                scale=scale_table((4095, 1800), (-4096,)), lag=2),
+    ]
+    fill_wide(rng, memory, 0x00C00, 3)
+    fill_wide(rng, memory, 0x04800, 12)
+    case = Case("pictures", seed, memory)
     style = Style(requests=(2, 4), stop={32: 0.3, 16: 0.6, 8: 0.8, 4: 0.85, 2: 0.9, 1: 1.0})
     for number, picture in enumerate(pictures):
         code_picture(case, picture, style)
@@ -666,6 +708,10 @@ def case_pictures(seed):
     case.note("Picture 3 ends in a partial row of core 2, and picture 4 spans all 60 line-store columns.")
     case.note("Picture 5 has six rows of three columns, where in-order crossbar ports would deadlock at the row change")
     case.note("(the protocol model's counterexample), and picture 6 is one CTU wide.")
+    case.note("Pictures 7 and 8 have one row each, so core 1 starts picture 9 at once and its first line fetch")
+    case.note("must wait for row 0 of picture 9, although picture 7's row 0 shows the same row and parity.")
+    case.note("Pictures 10 to 12 (two, one and three rows) set the same trap for core 2 in picture 12.")
+    case.note("Pictures 7 to 12 scale collocated vectors of every exponent by factors up to 16, so many clip to 18 bits.")
     return case
 
 

@@ -15,6 +15,12 @@ module kitwe_mvx_tb;
   localparam realtime RESET_NS = 16.0;
   localparam int WATCHDOG_CYCLES = 5000;
   localparam int HANDOFF_LIMIT = 64;
+  localparam int BURST_LIMIT = 4096;
+  localparam int READ_ISSUE_CYCLES = 64;
+  localparam int ANSWER_MARGIN_NS = 32;
+  // The release passes two synchronizer stages, the top's register, the partition's register and the
+  // registered ready, so no core port opens at the first five edges after core_rst_n rises
+  localparam int RELEASE_EDGES = 5;
 
   localparam logic [3:0] OP_REQUEST = 4'd0;
   localparam logic [3:0] OP_COMMIT = 4'd1;
@@ -282,10 +288,33 @@ module kitwe_mvx_tb;
   int   last_noc_beats = 0;
   int   core_reset_edges = 0;
   bit   core_reset_seen = 1'b0;
+  int   release_edges = -1;
   bit   drivers_done = 1'b0;
   bit   finished = 1'b0;
   logic [31:0] core_random = 32'h1;
   realtime     last_noc_edge = 0.0;
+
+  // Collocated reads on the NoC port, for the round-robin check
+  int          block_core [int];
+  bit          fairness_on = 1'b1;
+  int          fairness_checks = 0;
+  int          read_total = 0;
+  int          read_core [BURST_LIMIT];
+  int          read_end_total = 0;
+  realtime     read_end [BURST_LIMIT];
+  int          start_cycle [CORES];
+  realtime     start_open [CORES];
+
+  // Writes on the NoC port, for the reissue check after a NoC reset
+  int          write_total = 0;
+  int          answer_total = 0;
+  int          write_fresh = 0;
+  longint      write_address [BURST_LIMIT];
+  realtime     write_answer [BURST_LIMIT];
+  realtime     answered [longint];
+  longint      unanswered_at_reset [$];
+  int          reissue_next = 0;
+  int          reissue_checks = 0;
 
   always @(posedge noc_clk)
     last_noc_edge = $realtime;
@@ -434,6 +463,8 @@ module kitwe_mvx_tb;
       quiet_after[k] = 0;
       outstanding[k] = 0;
       ctu_row[k] = -1;
+      start_cycle[k] = 0;
+      start_open[k] = -1.0;
     end
     handoff_count = 0;
     drivers_done = 1'b0;
@@ -482,6 +513,7 @@ module kitwe_mvx_tb;
     if (!core_rst_n) begin
       core_reset_edges++;
       core_reset_seen = 1'b1;
+      release_edges = 0;
       for (int k = 0; k < CORES; k++)
         if (core_reset_edges >= 3 && (req_ready[k] !== '0 || cmt_ready[k] !== 1'b0 || rsp_valid[k] !== '0))
           note_error($sformatf("core %0d port not idle in reset: req_ready %b cmt_ready %b rsp_valid %b",
@@ -494,6 +526,23 @@ module kitwe_mvx_tb;
                                  k, req_ready[k], cmt_ready[k], rsp_valid[k]));
       core_reset_seen = 1'b0;
       core_reset_edges = 0;
+
+      // Count the edges after the release until a port first opens
+      if (release_edges >= 0) begin
+        bit open;
+        release_edges++;
+        open = 1'b0;
+        for (int k = 0; k < CORES; k++)
+          if (req_ready[k] !== '0 || cmt_ready[k] !== 1'b0)
+            open = 1'b1;
+        if (open) begin
+          $display("INFO core ports open at edge %0d after the reset release", release_edges);
+          if (release_edges <= RELEASE_EDGES)
+            note_error($sformatf("core port open at edge %0d after the reset release, before the release has passed its registers",
+                                 release_edges));
+          release_edges = -1;
+        end
+      end
     end
 
     for (int k = 0; k < CORES; k++) begin
@@ -503,6 +552,10 @@ module kitwe_mvx_tb;
       if (core_rst_n) begin
         if ($isunknown({req_ready[k], cmt_ready[k], rsp_valid[k]}))
           note_error($sformatf("core %0d: unknown ready or valid", k));
+
+        // Note when the last CTU start was applied, which a ready after its transfer shows
+        if (start_open[k] < 0.0 && cycle >= start_cycle[k] + 2 && req_ready[k] !== '0)
+          start_open[k] = $realtime;
 
         // Take accepted requests and configuration packets
         for (int l = 0; l < LANES; l++) begin
@@ -514,8 +567,11 @@ module kitwe_mvx_tb;
             if (lane_word[k][l][REQ_CONFIG]) begin
               ordered = 1'b1;
               quiet_after[k] = (cycle + 64 > quiet_after[k]) ? cycle + 64 : quiet_after[k];
-              if (lane_word[k][l][CFG_TYPE +: 4] == CFG_CTU_START)
+              if (lane_word[k][l][CFG_TYPE +: 4] == CFG_CTU_START) begin
                 ctu_row[k] = int'(lane_word[k][l][5:0]);
+                start_cycle[k] = cycle;
+                start_open[k] = -1.0;
+              end
             end else begin
               int s;
               s = slot(k, l, sets_accepted[n]);
@@ -899,6 +955,141 @@ module kitwe_mvx_tb;
     $display("INFO %s: memory matches the final image, NoC idle, at cycle %0d", label, cycle);
   endtask
 
+  // Map every CTU block of the collocated areas to the core that starts that CTU
+  task automatic map_read_blocks();
+    block_core.delete();
+    for (int k = 0; k < CORES; k++) begin
+      longint col_base;
+      int columns;
+      col_base = 0;
+      columns = 0;
+      for (int i = 0; i < op_count[k]; i++) begin
+        logic [63:0] word;
+        word = op_payload(k, i)[63:0];
+        if (op_kind(k, i) == OP_REQUEST && word[REQ_CONFIG]) begin
+          case (word[CFG_TYPE +: 4])
+            CFG_PICTURE: columns = (int'(word[15:0]) + 127) / 128;
+            CFG_COL_BASE: col_base = longint'(word[39:0]);
+            CFG_CTU_START: begin
+              int block;
+              block = int'(col_base / 512) + int'(word[5:0]) * columns + int'(word[11:6]);
+              if (block_core.exists(block) && block_core[block] != k)
+                block_core[block] = -1;
+              else
+                block_core[block] = k;
+            end
+            default: ;
+          endcase
+        end
+      end
+    end
+  endtask
+
+  // Check that no core is accepted twice while another core's read waits
+  // Read k was accepted only once read k - 2 had taken its last beat, because the port has two read
+  // slots. A core whose latest CTU start was applied READ_ISSUE_CYCLES before that had its read waiting.
+  task automatic check_fairness(input int latest);
+    int waiting;
+    int previous;
+    realtime ripe;
+    waiting = read_core[latest];
+    if (start_open[waiting] < 0.0)
+      return;
+    ripe = start_open[waiting] + READ_ISSUE_CYCLES * core_period;
+    previous = latest - 1;
+    while (previous >= 0 && read_core[previous] != waiting) begin
+      if (read_core[previous] < 0)
+        return;
+      previous--;
+    end
+    for (int p = 0; p < CORES; p++) begin
+      int second;
+      int first;
+      if (p == waiting)
+        continue;
+      second = -1;
+      first = -1;
+      for (int k = latest - 1; k > previous && first < 0; k--)
+        if (read_core[k] == p) begin
+          if (second < 0)
+            second = k;
+          else
+            first = k;
+        end
+      if (first >= 2 && first - 2 < read_end_total) begin
+        fairness_checks++;
+        if (read_end[first - 2] >= ripe)
+          note_error($sformatf("collocated reads %0d and %0d of core %0d accepted while core %0d had a read waiting since %.3f ns (read %0d)",
+                               first, second, p, waiting, ripe, latest));
+      end
+    end
+  endtask
+
+  task automatic note_read(input int block);
+    if (unanswered_at_reset.size() > reissue_checks)
+      note_error($sformatf("collocated read of block %0d issued before the writes without a response were issued again", block));
+    if (read_total < BURST_LIMIT) begin
+      read_core[read_total] = block_core.exists(block) ? block_core[block] : -1;
+      if (fairness_on && read_core[read_total] >= 0)
+        check_fairness(read_total);
+      read_total++;
+    end
+  endtask
+
+  // A write that has its response is never issued again, and those without one keep their order after a NoC reset
+  task automatic note_write(input longint address);
+    if (answered.exists(address))
+      note_error($sformatf("NoC write to %h issued again, though its response came at %.3f ns", address,
+                           answered[address]));
+    foreach (unanswered_at_reset[i])
+      if (unanswered_at_reset[i] == address) begin
+        reissue_checks++;
+        if (i < reissue_next)
+          note_error($sformatf("NoC write to %h issued again out of its first order after a NoC reset", address));
+        else
+          reissue_next = i + 1;
+      end
+    if (write_total < BURST_LIMIT) begin
+      write_address[write_total] = address;
+      write_answer[write_total] = -1.0;
+      write_total++;
+    end
+  endtask
+
+  task automatic note_noc_reset();
+    unanswered_at_reset.delete();
+    for (int i = 0; i < write_total; i++) begin
+      if (i < answer_total && write_answer[i] >= $realtime - ANSWER_MARGIN_NS)
+        answered.delete(write_address[i]);
+      if (i >= answer_total)
+        unanswered_at_reset.push_back(write_address[i]);
+    end
+    reissue_next = 0;
+    reissue_checks = 0;
+    $display("INFO NoC reset with %0d writes answered and %0d without a response", answer_total,
+             unanswered_at_reset.size());
+  endtask
+
+  // Watch the NoC port
+  always @(posedge noc_clk) begin
+    if (noc_rst_n) begin
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1)
+        note_read(int'(m_axi_araddr / 40'd512));
+      if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && m_axi_rlast === 1'b1 && read_end_total < BURST_LIMIT) begin
+        read_end[read_end_total] = $realtime;
+        read_end_total++;
+      end
+      if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1)
+        note_write(longint'(m_axi_awaddr));
+      if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1 && answer_total < write_total) begin
+        write_answer[answer_total] = $realtime;
+        if (answer_total >= write_fresh)
+          answered[write_address[answer_total]] = $realtime;
+        answer_total++;
+      end
+    end
+  end
+
   // Assert resets inside the next core_clk cycle, for the minimum length
   task automatic apply_reset(input bit core, input bit noc, input string label);
     string which;
@@ -922,6 +1113,22 @@ module kitwe_mvx_tb;
       restart_generation++;
     if (core && noc)
       reload_memory();
+
+    // Drop the NoC bookkeeping that the reset makes void
+    fairness_on = 1'b0;
+    if (noc && !core)
+      note_noc_reset();
+    // Bursts issued before a core reset still complete, and the rerun may write their blocks again
+    if (core) begin
+      answered.delete();
+      unanswered_at_reset.delete();
+      write_fresh = write_total;
+    end
+    if (noc) begin
+      write_total = 0;
+      answer_total = 0;
+      write_fresh = 0;
+    end
     #(RESET_NS);
     core_rst_n = 1'b1;
     noc_rst_n = 1'b1;
@@ -945,6 +1152,17 @@ module kitwe_mvx_tb;
         finish_bench(1'b0);
       end
     end while ((write ? noc_write_beat : noc_read_beat) != beat);
+  endtask
+
+  // Wait until the given number of writes have their response since the last NoC reset
+  task automatic wait_noc_answers(input int count, input string label);
+    while (answer_total < count) begin
+      @(posedge noc_clk);
+      if (drivers_done) begin
+        $display("ERROR %s: fewer than %0d write responses before the end", label, count);
+        finish_bench(1'b0);
+      end
+    end
   endtask
 
   // Wait for the next beat of the given kind to be transferred
@@ -1074,6 +1292,7 @@ module kitwe_mvx_tb;
     if (!finished) begin
       finished = 1'b1;
       total = errors + set_errors + noc_errors;
+      $display("INFO NoC port: %0d read order checks, %0d reissued writes checked", fairness_checks, reissue_checks);
       if (pass && total == 0 && core_rst_n && noc_rst_n) begin
         $display("INFO %0d candidate sets checked", request_total);
         $display("BENCH PASS");
@@ -1124,6 +1343,7 @@ module kitwe_mvx_tb;
       finish_bench(1'b0);
     end
     load_case();
+    map_read_blocks();
     restart_drivers();
 
     // Start both clocks, the NoC clock at a phase taken from the seed
@@ -1164,6 +1384,9 @@ module kitwe_mvx_tb;
         apply_reset(1'b0, 1'b1, "NoC reset in a read burst");
         wait_noc_beat(1'b1, 1 + int'(next_random(seed + 1) % 60), "noc_reset");
         apply_reset(1'b0, 1'b1, "NoC reset in a write burst");
+        wait_noc_answers(3, "noc_reset");
+        wait_noc_beat(1'b1, 1 + int'(next_random(seed + 2) % 60), "noc_reset");
+        apply_reset(1'b0, 1'b1, "NoC reset in a write burst after answered writes");
         complete_case("noc_reset");
       end
       "both_resets": begin
