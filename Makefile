@@ -6,23 +6,27 @@ NUM ?= $(THREADS)
 
 include flow/flow.mk
 include tools/equiv.mk
+include scripts/layout_checks.mk
+include scripts/sim_checks.mk
 -include formal/model.mk
 
-.PHONY: all ci cases designs check-cases signoff-part signoff-top signoff help
+.PHONY: all ci cases designs signoff help
 
 all: flow
 
 help:
 	@echo "make ci            the landing checks (CI runs this)"
 	@echo "make flow          synthesis and placement of both levels"
-	@echo "make cts-part      the partition's clock tree and its repair"
-	@echo "make route-part    the partition's global and detailed route"
-	@echo "make equiv-part    prove the placed partition equal to the RTL"
-	@echo "make equiv-top     prove the placed top equal to the RTL"
+	@echo "make route-part    the partition's clock tree, global and detailed route"
+	@echo "make gds-part      the partition's final views and GDS"
+	@echo "make route-top     the top's clock tree, global and detailed route"
+	@echo "make gds-top       the top's final views and GDS"
+	@echo "make equiv-part    prove the final partition netlist equal to the RTL"
+	@echo "make equiv-top     prove the final top netlist equal to the RTL"
 	@echo "make cases         regenerate the testbench vectors from the model"
 	@echo "make designs       regenerate designs/*.json from the RTL"
 	@echo "make model         the protocol models (outside CI)"
-	@echo "make signoff       every level through sign-off"
+	@echo "make signoff       every level to GDS, then sign-off and the project's checks"
 
 # Testbench vectors from the reference model
 cases:
@@ -36,11 +40,6 @@ designs:
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# Sign-off of each level, partition first
-signoff-part:
-	signoff run signoff/kitwe_part.toml -j $(THREADS)
-
-signoff-top: signoff-part
-	signoff run signoff/kitwe_mvx.toml -j $(THREADS)
-
-signoff: flow signoff-top
+# Sign-off of each level, partition first, and the project's own checks
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh

@@ -27,6 +27,19 @@ check() {
   fi
 }
 
+# Run one check whose miss may stand in the pending list under its key
+# A listed miss is reported as open and does not fail the landing.
+listed() {
+  local name=$1
+  local key=$2
+  shift 2
+  if grep -q "^$key " signoff/pending; then
+    check "$name" bash -c '"$@" || { echo "ci: listed in signoff/pending as '"$key"'"; true; }' _ "$@"
+  else
+    check "$name" "$@"
+  fi
+}
+
 # Check that the committed vectors are what the model writes
 check model python3 model/kitwe_model.py
 check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root build/ci/cases && diff -r -q --exclude=floorplan --exclude=equiv --exclude=route build/ci/cases tests/cases'
@@ -36,9 +49,10 @@ check designs bash -c 'python3 scripts/write_designs.py >/dev/null && git diff -
 check part_function signoff run signoff/kitwe_part.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/part_function
 check top_function signoff run signoff/kitwe_mvx.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/top_function
 
-# Build both levels through placement, and the partition through routing
+# Build both levels through detailed routing, the partition first
 check flow make flow NUM="$threads"
-check partition_route make route-part NUM="$threads"
+check partition_route make route-part final-part NUM="$threads"
+check top_route make route-top final-top NUM="$threads"
 check route make check-route NUM="$threads"
 check route_rejects_bad_input make check-route-bad NUM="$threads"
 
@@ -47,6 +61,14 @@ check part_early signoff run signoff/kitwe_part.toml --early build/kitwe_part/pl
 check top_early signoff run signoff/kitwe_mvx.toml --early build/kitwe_mvx/placed.def -j "$threads" --out build/ci/top_early
 check floorplan make check-floorplan NUM="$threads"
 check floorplan_rejects_bad_input make check-floorplan-bad NUM="$threads"
+
+# Hold the routed designs to the targets that sign-off does not measure
+listed targets targets make check-targets NUM="$threads"
+check targets_reject_bad_input make check-targets-bad NUM="$threads"
+listed insertion insertion make check-insertion NUM="$threads"
+check insertion_rejects_bad_input make check-insertion-bad NUM="$threads"
+listed flat_timing flat_timing make check-flat-timing NUM="$threads"
+check flat_timing_rejects_bad_input make check-flat-timing-bad NUM="$threads"
 
 # Prove the last netlist of each level equal to the RTL
 check part_equivalence make equiv-part NUM="$threads"

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Full sign-off
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+logs=build/signoff_logs
+mkdir -p "$logs"
+summary=$logs/summary.txt
+: > "$summary"
+
+# Run one step, keep its log, and record its outcome
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "signoff: $name started"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "$name passed in $((SECONDS - start)) s" | tee -a "$summary"
+    return 0
+  fi
+  echo "$name FAILED in $((SECONDS - start)) s; last lines of $logs/$name.log:" | tee -a "$summary"
+  tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  return 1
+}
+
+# Build every level to GDS
+if ! step build make gds-part gds-top NUM="$threads"; then
+  echo "signoff: the build failed, so nothing was signed off"
+  exit 1
+fi
+
+# Run the sign-off command on each level, partition first, since the top reads the partition's run
+step kitwe_part signoff run signoff/kitwe_part.toml -j "$threads"
+step kitwe_mvx signoff run signoff/kitwe_mvx.toml -j "$threads"
+
+# Run the project's checks of what the command does not measure
+step flat_timing make check-flat-timing NUM="$threads"
+step insertion make check-insertion NUM="$threads"
+step targets make check-targets NUM="$threads"
+step scan_shift make check-scan NUM="$threads"
+step reset_x make check-reset-x NUM="$threads"
+
+# Print each level's verdict and the outcome of every step
+echo "signoff: commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)" | tee -a "$summary"
+for level in kitwe_part kitwe_mvx; do
+  verdict=$(grep -E '^SIGNOFF ' "$logs/$level.log" | tail -n 1)
+  echo "signoff: $level ${verdict:-gave no verdict}" | tee -a "$summary"
+done
+echo "signoff: steps"
+cat "$summary"
+! grep -q FAILED "$summary"
