@@ -10,7 +10,7 @@ include scripts/layout_checks.mk
 include scripts/sim_checks.mk
 -include formal/model.mk
 
-.PHONY: all ci cases designs signoff help
+.PHONY: all ci cases designs signoff pictures help
 
 all: flow
 
@@ -27,6 +27,7 @@ help:
 	@echo "make designs       regenerate designs/*.json from the RTL"
 	@echo "make model         the protocol models (outside CI)"
 	@echo "make signoff       every level to GDS, then sign-off and the project's checks"
+	@echo "make pictures      the README's pictures of both routed levels"
 
 # Testbench vectors from the reference model
 cases:
@@ -43,3 +44,10 @@ ci:
 # Sign-off of each level, partition first, and the project's own checks
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
+
+# Pictures of both routed levels for the README
+pictures: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb
+	for level in kitwe_part kitwe_mvx; do \
+	  KIT_DIR=$(KIT_DIR) PICTURE_LEVEL=$$level PICTURE_OUT=doc/images/$${level}_routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/layout_picture.tcl || exit 1; \
+	done

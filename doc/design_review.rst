@@ -7,7 +7,9 @@ with a failing case and was fixed in the plan before the RTL was written.
 The last column names the testbench run (``+test=NAME`` of
 ``kitwe_mvx_tb``), model or script that covers the case. A second reading of
 the plan added cases 12 to 16. Case 17 came from a testbench case written
-after the RTL, and case 18 from the protocol model extended to it.
+after the RTL, and case 18 from the protocol model extended to it. Cases 19
+to 21 were found by the first routing of both levels and changed the
+floorplan, the power grid and the partition's budgets.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +142,9 @@ after the RTL, and case 18 from the protocol model extended to it.
      - Core-port registers are balanced to between 620 and 650 ps, and
        the core ports are timed against the cores' clock latency at both
        corners.
-     - not built yet: the clock tree comes with routing; the rule stands
-       in the plan
+     - ``make check-insertion`` (flat timing through both levels); the
+       top's tree places the partition pins from the partition's own
+       clock report
    * - 15
      - A four-cycle cap on a commit's wait let a commit overtake a request
        accepted before it, which then read the commit's record.
@@ -180,3 +183,33 @@ after the RTL, and case 18 from the protocol model extended to it.
        them.
      - ``formal/line_store_messages.m`` (variants 0, 6 and 7 with short
        pictures); run ``pictures``
+   * - 19
+     - The 89 um band could not carry the crossbar. About 2,400 of the
+       top's nets, and about 1,000 more from the partitions' inner-edge
+       pins, cross each upright bank, where the bank closes M1 to M4 over
+       84 of the 89 um and leaves about 1,430 tracks. The first global
+       route ended with 62,000 tracks of overflow at the banks.
+     - high
+     - The band is 482 rows (130.14 um) high, which leaves 46 um of M2
+       and M4 beside each bank, and the die is 312.12 um high.
+     - top global and detailed route, ``runs/top_route.rst``
+   * - 20
+     - At the top every core-port path has about 630 ps of clock latency
+       on each side, on branches that share only the root. Their 5%
+       derates take about 40 ps more than the partition's own 260 ps tree
+       does, so the core-port inputs missed hold by 25 ps and setup by
+       22 ps at the top although the partition met them alone.
+     - high
+     - The partition's core-port hold budgets, and the setup budget of its
+       inputs, are 40 ps tighter than the cores need. The top cannot add
+       delay on these nets, which run straight from a partition pin to the
+       die pin over it.
+     - ``make check-flat-timing``; top route
+   * - 21
+     - Each small SRAM draws 3 mW through the M4 stripes that three M5
+       straps cross over its 16.7 um width, and dropped 0.94% against the
+       partition's 0.6% share.
+     - medium
+     - The partition's M5 straps stand every 2.7 um, twice as dense as
+       the M6 straps.
+     - sign-off ``ir`` of ``kitwe_part``

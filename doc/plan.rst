@@ -841,7 +841,7 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 The die is two partitions and a channel wide and two partitions and the
-middle band high, 517.97 x 271.08 um with the current partition.
+middle band high, 518.83 x 312.12 um with the current partition.
 
 * ``u_part0`` and ``u_part1`` abut the north edge, west and east, in R0.
   ``u_part2`` and ``u_part3`` abut the south edge, mirrored about the x axis
@@ -849,17 +849,36 @@ middle band high, 517.97 x 271.08 um with the current partition.
 * The channel between the two partitions of an edge is 11.664 um (27 steps
   of 0.432 um, under the 12 um limit). It has no rows and carries the
   ``core_clk`` trunk from its pin at the middle of the north edge.
-* The middle band is 330 rows (89.10 um) high. The eight line-store banks
+* The middle band is 482 rows (130.14 um) high. The eight line-store banks
   stand upright in four pairs, each pair facing a 30 um channel that holds
   the crossbar stage of both banks. The scoreboard lies between the two
-  middle pairs.
+  middle pairs. A bank closes M1 to M4 over 84 um of the band's height, so
+  the crossbar's horizontal buses cross a bank on M6 and in the 46 um of M2
+  and M4 beside it. An 89 um band left about 1,430 tracks there against
+  about 3,400 nets and overflowed at the first global route (design review
+  case 19). The row count is 2 modulo 8, so that an M4 track passes through
+  the inner-edge pins of the north partitions as it does for the south
+  ones.
 * A 30 um zone at the west end of the band holds the NoC port, with both
   ``fakeregfile_128x64`` upright and their pins toward the AXI pins.
+* The banks and FIFOs are placed without the exact option, so that the
+  macro placer shifts their M4 pins onto the routing tracks.
 * Each ``enc{k}_`` pin sits on the die edge at the position and layer of the
-  partition pin that it feeds, so the two meet by abutment.
+  partition pin that it feeds, so the two meet by abutment. Repair is kept
+  off these nets, which have no room for a buffer.
 * The AXI pins, ``noc_clk`` and ``noc_rst_n`` (276 pins) are spread over the
   west edge of the band on M4 and M6. The 74 test pins are on the east edge
   of the band.
+
+The top reads two changed views. The partition's LEF is written with every
+layer that it uses closed, and the obstructions of M3 and M5 are then
+opened for 0.15 um along the edges that hold its pins
+(``scripts/open_pin_windows.py``), because the closed layers covered the
+pins and made a router marker at each one. The kit's register-file LEF
+starts its M4 supply stripes 0.024 um from its signal pins, closer than the
+end-of-line spacing of M4, so the flow reads a copy whose stripes start
+where the macro's M4 obstruction does (``scripts/macro_lef.py``). The macro
+has no layout, so the copy changes no shape in the GDS.
 
 Partitions route signals on M2 to M6 and the top on M2 to M7. M1 carries
 cell pins and rails, and M8 and M9 carry power only.
@@ -868,26 +887,45 @@ Clock tree
 ----------
 
 The ``core_clk`` insertion delay must stay at or below 650 ps to every
-flip-flop and SRAM clock pin through both levels. The budget is 250 ps from
-the ``core_clk`` pin to each partition's clock pin and 330 ps inside the
-partition, which leaves 70 ps. The trunk runs down the north channel to the
-band, where it feeds the band's register tree and the four partition clock
-pins at the middle of each inner edge. SRAM clock pins join the register
-tree. ``noc_clk`` enters at the west edge of the band next to the NoC port.
+flip-flop and SRAM clock pin through both levels. The core-port registers
+of each partition are balanced to between 620 and 650 ps, close to the
+cores' own 650 ps, because port registers clocked well before the cores
+would change their outputs before the cores capture them. The other
+boundary registers sit within 30 ps of the partition's mean arrival, and
+the top's own registers and SRAMs are balanced to the partitions' mean
+arrival. SRAM clock pins join the register tree at both levels: the tree is
+built with them disconnected, and each is then driven by a copy of the
+nearest leaf buffer, sized (and at the top moved up the tree where the
+leaf is far) to meet the registers' mean.
 
-The core-port registers of each partition are balanced to between 620 and
-650 ps, close to the cores' own 650 ps. Port registers clocked well before
-the cores would change their outputs before the cores capture them, and a
-faster tree takes time from the inputs. The other boundary registers sit
-within 30 ps of the partition's mean arrival, and the top's own registers
-and SRAMs are balanced to the partitions' mean arrival.
+The partition's tree reaches its port registers 259 to 272 ps after its
+clock pin and its latest sink at 278 ps (routed clock report,
+``build/kitwe_part/reports/route.clock``). The top therefore aims each
+partition pin at the middle of the interval that puts the port registers at
+620 ps or later and every sink at 647 ps or earlier, about 365 ps, and its
+own registers at the partitions' mean sink arrival, or lower where their
+own latest sink would pass 647 ps. The 3 ps below the cap allow for the
+estimates.
 
-The clock tree is not part of the flow yet, so none of these rules has been
-met by a built tree. One trial of the partition's clock script on the
-one-lane placement (run "Clock tree trial") gave a register latency of
-246.8 to 305.6 ps inside the partition at the slow corner, mean 272.5 ps,
-on placement parasitics. In that trial the SRAM clock pins were left on a
-separate macro tree and the port-register rule was not applied.
+The top's tree is built in ``flow/kitwe_mvx/clock.tcl``:
+
+* The register trees of both clocks are built by the tree builder from the
+  pin, with the partition and SRAM clock pins held back.
+* The partitions are fed through a buffered H from the middle of the band:
+  a trunk buffer, an arm and a node buffer for each half, and one buffer in
+  front of each partition pin. Repeaters every 70 um or so keep the branch
+  made of cells like the register tree, so that both scale alike between
+  corners.
+* Chains of ``BUFx4`` stages delay the branches: shared stages at the root
+  while both are short of their aims, then stages of each branch's own. The
+  node and partition buffers, and a last register-branch stage, are then
+  sized to close the rest.
+* ``flow/kitwe_mvx/global_route.tcl`` repeats the balancing on the global
+  routes, because the placement estimates priced the long clock wires about
+  12% slower than the routes and not alike on the two branches.
+
+``noc_clk`` enters at the west edge of the band next to the NoC port and has
+a tree of its own.
 
 Power grid
 ----------
@@ -897,7 +935,8 @@ Layer  Use                Width       Pitch       Level
 =====  =================  ==========  ==========  =================================
 M1     rails              0.018 um    0.54 um     both
 M2     rails              0.018 um    0.54 um     both
-M5     straps             0.12 um     5.4 um      both (top: band only)
+M5     straps             0.12 um     2.7 um      partition
+M5     straps             0.12 um     5.4 um      top
 M6     straps, pins       0.288 um    5.4 um      both (partition supply pins)
 M7     straps             0.544 um    10.8 um     top
 M8     mesh               1.6 um      25 um       top
@@ -916,8 +955,10 @@ The 3% static drop at SS is shared out as 0.6% inside a partition and 2.4%
 from the bumps to the partition pins and the top's own cells, because the
 two drops add. SRAM power alone is 186 mW (132 mW in the partitions, 54 mW
 at the top). If the top misses its share, the bump pitch is tightened
-before the grid is frozen, because the ECO may not change the grid. No IR
-analysis has been run yet.
+before the grid is frozen, because the ECO may not change the grid. The
+partition's M5 straps stand every 2.7 um, because each small SRAM draws
+3 mW through the few straps that cross its 16.7 um width: at 5.4 um they
+dropped 0.94% against the 0.6% share (design review case 21).
 
 Timing constraints
 ------------------
@@ -935,7 +976,8 @@ Test pins              func: ``scan_en`` = 0, ``test_mode`` = 0, shift: both 1
 =====================  ===========================================================
 
 Port delays count from the mean clock arrival at the registers, so the
-files are read again once the tree is built. Every minimum delay is 0.
+files are read again once the tree is built. Every minimum delay is 0,
+except at the partition's core ports (see below).
 
 =============================  ======  =========  =============  ========================================
 Ports                          Mode    Clock      In / out (ps)  Reason
@@ -947,6 +989,12 @@ partition ``core_rst_n``       func    core_clk   150 in         registered by t
 ``scan_in``, ``scan_out``      func    own clock  50 / 50        wires inside only, shift mode times them
 ``scan_in``, ``scan_out``      shift   own clock  3,000 / 3,000  30% of the shift period
 =============================  ======  =========  =============  ========================================
+
+At the top, every core-port path has about 630 ps of clock latency on each
+side, on branches that share only the root, so the 5% derates take about
+40 ps more than they do on the partition's own tree. The partition therefore
+keeps 40 ps in hand: its core-port minimum delays are -40 ps, and its
+core-port inputs have 330 ps of input delay (design review case 20).
 
 The boundary between a partition and the top is registered on both sides,
 so the 689 ps left after uncertainty are shared between the two registers.
@@ -967,9 +1015,13 @@ registers sit next to their pins.
      - ``scan_out`` is don't-care in functional use.
    * - max delay 714 ps and hold false path from ``core_rst_n`` and
        ``noc_rst_n`` to the synchronizers' reset pins
-     - top, both
+     - top, func
      - The resets are asynchronous. They are bounded to the shorter period,
        and the synchronizer absorbs the release.
+   * - ``core_rst_n`` and ``noc_rst_n`` held at 1
+     - top, shift
+     - The tester holds both resets released during the shift, because a
+       reset would clear the chains.
    * - max delay 714 ps and hold false path from each clock to
        ``*sync_stage0*/D`` in the other clock
      - top, both

@@ -139,13 +139,13 @@ final-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
-	$(call stamp,$(TOP_DIR)/placed.odb $(TOP_PART_VIEWS) constraints/kitwe_mvx.func.sdc $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/clock.tcl,SS FF)
+	$(call stamp,$(TOP_DIR)/placed.odb $(TOP_PART_VIEWS) constraints/kitwe_mvx.func.sdc $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/clock.tcl flow/kitwe_mvx/balance.tcl,SS FF)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call run_stage,$(@D),clock,$(PNR_RUN) flow/kitwe_mvx/clock.tcl)
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
-	$(call stamp,$(TOP_DIR)/cts.odb constraints/kitwe_mvx.func.sdc $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/global_route.tcl flow/kitwe_mvx/detailed_route.tcl,SS FF)
+	$(call stamp,$(TOP_DIR)/cts.odb constraints/kitwe_mvx.func.sdc $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/balance.tcl flow/kitwe_mvx/global_route.tcl flow/kitwe_mvx/detailed_route.tcl,SS FF)
 
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call run_stage,$(@D),global_route,$(PNR_RUN) flow/kitwe_mvx/global_route.tcl)

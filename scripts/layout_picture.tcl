@@ -4,7 +4,7 @@ set kit_lef_dir $::env(KIT_DIR)/lef
 set level $::env(PICTURE_LEVEL)
 set out $::env(PICTURE_OUT)
 
-# Read the views the level was placed with
+# Read the views the level was built with
 read_lef $kit_lef_dir/asap7_tech_1x_201209.lef
 foreach tag {R L} {
   read_lef $kit_lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -15,9 +15,9 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64} {
 if {$level eq "kitwe_mvx"} {
   read_lef build/kitwe_part/kitwe_part.lef
 }
-read_def build/$level/placed.def
+read_def build/$level/final.def
 
-# Draw the placed level as its outline and blocks
+# Draw the routed level as its outline and blocks
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]

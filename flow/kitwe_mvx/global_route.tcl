@@ -13,6 +13,55 @@ estimate_parasitics -global_routing
 report_stage global_route $report_dir
 report_scenes global_route $report_dir {slow fast}
 
+# Find the clock branches that the clock stage built
+source flow/kitwe_mvx/balance.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set port_net [$block findNet core_clk]
+set part_pins {}
+set part_locals {}
+set part_nodes {}
+foreach side {west east} {
+  set node [$block findInst clkbuf_part_node_$side]
+  set side_pins {}
+  foreach iterm [net_loads [[$node findITerm Y] getNet]] {
+    set local [$iterm getInst]
+    foreach load [net_loads [[$local findITerm Y] getNet]] {
+      lappend part_pins [[$load getInst] getName]/core_clk
+      lappend side_pins [[$load getInst] getName]/core_clk
+      lappend part_locals $local
+    }
+  }
+  lappend part_nodes $node $side_pins
+}
+set trunk [$block findInst clkbuf_part_trunk]
+set trunk_net [[$trunk findITerm Y] getNet]
+while {1} {
+  set loads [net_loads $trunk_net]
+  if {[llength $loads] != 1 || ![string match clkbuf_delay_* [[[lindex $loads 0] getInst] getName]]} break
+  set trunk_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
+set register_root ""
+foreach iterm [net_loads [[$trunk findITerm A] getNet]] {
+  if {[$iterm getInst] ne $trunk} { set register_root $iterm }
+}
+while {[string match clkbuf_delay_* [[$register_root getInst] getName]]} {
+  set register_root [lindex [net_loads [[[$register_root getInst] findITerm Y] getNet]] 0]
+}
+if {[llength $part_pins] != 4 || $register_root eq ""} { error "global route: the clock branches of the clock stage were not found" }
+
+# Balance the clock branches again on the global routes
+# The placement estimates priced the clock wires about 12% slower than the routes, and not alike on the two branches.
+set estimate {estimate_parasitics -global_routing}
+set routed 1
+balance_clock_branches {}
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+report_stage global_route_balanced $report_dir
+
 # Repair on the global routes in two rounds, rerouting only the nets that changed
 # One round leaves a few late ends, because the hold buffers and legalizing move cells after the setup repair.
 # Setup aims 15 ps past zero to leave room for the kit update's extra wire capacitance.
