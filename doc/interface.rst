@@ -48,7 +48,10 @@ The AXI4 signals are ``awid awaddr awlen awsize awburst awvalid awready wdata
 wstrb wlast wvalid wready bid bresp bvalid bready arid araddr arlen arsize
 arburst arvalid arready rid rdata rresp rlast rvalid rready``, each with the
 prefix ``m_axi_``. IDs are 4 bits and always 0. Every burst is INCR, 64 beats
-(``len`` = 63) of 8 bytes (``size`` = 3), with ``wstrb`` all ones.
+(``len`` = 63) of 8 bytes (``size`` = 3), with ``wstrb`` all ones, at an
+address aligned to 512 bytes. Responses are matched by order, and ``bid``,
+``bresp``, ``rid`` and ``rresp`` are not read: the NoC must answer every
+transfer, and an error response is taken as done.
 
 Scan chains 0 to 7 belong to ``u_part0``, 8 to 15 to ``u_part1``, 16 to 23 to
 ``u_part2`` and 24 to 31 to ``u_part3``. Chains 32 to 34 are the top's

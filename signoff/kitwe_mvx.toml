@@ -73,6 +73,42 @@ lef = "build/kitwe_part/kitwe_part.lef"
 gds = "build/kitwe_part/final.gds"
 lib = { slow = "build/kitwe_part/kitwe_part_SS.lib", typical = "build/kitwe_part/kitwe_part_TT.lib", fast = "build/kitwe_part/kitwe_part_FF.lib" }
 
+# AXI fields that the interface fixes: ID 0, INCR bursts of 64 beats of 8 bytes, all byte lanes, 512-byte aligned addresses
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_arid", "m_axi_awlen", "m_axi_arlen", "m_axi_awsize", "m_axi_arsize", "m_axi_awburst", "m_axi_arburst", "m_axi_wstrb", "m_axi_awaddr[0]", "m_axi_araddr[0]", "m_axi_awaddr[1]", "m_axi_araddr[1]", "m_axi_awaddr[2]", "m_axi_araddr[2]", "m_axi_awaddr[3]", "m_axi_araddr[3]", "m_axi_awaddr[4]", "m_axi_araddr[4]", "m_axi_awaddr[5]", "m_axi_araddr[5]", "m_axi_awaddr[6]", "m_axi_araddr[6]", "m_axi_awaddr[7]", "m_axi_araddr[7]", "m_axi_awaddr[8]", "m_axi_araddr[8]"]
+reason = "the interface fixes these AXI fields: one ID, INCR bursts of 64 beats of 8 bytes with every byte lane, at addresses aligned to a 512-byte CTU record"
+
+# AXI response fields that the port does not read
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_bresp", "m_axi_rid", "m_axi_rresp"]
+reason = "responses are matched by order with one ID each way, and an error response is taken as done, as the interface states"
+
+# Clock-domain crossings of the NoC port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_port.u_command_fifo.read_gray", "u_noc_port.u_command_fifo.write_gray", "u_noc_port.u_core_side.link_request", "u_noc_port.u_noc_side.link_ack", "u_noc_port.u_response_fifo.read_gray", "u_noc_port.u_response_fifo.write_gray"]
+reason = "Gray-coded pointers of the burst-control FIFOs and the link request and acknowledge of the reset handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_port.u_response_fifo.entry", "u_noc_port.u_command_fifo.entry"]
+reason = "flip-flop FIFO words, read on the other clock only after their Gray write pointer has crossed through its synchronizer"
+
+# Resets, released through two-stage synchronizers in each domain that they clear
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through synchronizers in core_clk and in noc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through synchronizers in noc_clk and in core_clk"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
