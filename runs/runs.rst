@@ -48,6 +48,11 @@ New RTL, route               partition  route   +18.5, 0           n/a          
 Clean checkout 03e9e7e       partition  place   -3.3, -6.7 ps      n/a          -7.0      0.10      n/a  9,076      `Clean checkout`_
 Clean checkout 03e9e7e       partition  route   +18.5, 0           n/a          +8.3      0         0    9,575      `Clean checkout`_
 Clean checkout 03e9e7e       top        place   +9.2, 0            +201.7       -3.5      0.10      n/a  6,935      `Clean checkout`_
+M5 straps at 2.7 um         partition  route   +12.2, 0           n/a          +9.5      0         0    9,640      `Partition sign-off`_
+Core-port inputs at 330 ps   partition  route   -7.6, -204 ps      n/a          +9.7      0         0    9,643      `Partition sign-off`_
+89 um band                   top        groute  n/a                n/a          n/a       62,031    n/a  n/a        `Top route`_
+Edge strips                  top        route   -37.5, -1,327 ps   +217.0       +8.9      0         0    7,786      `Top route`_
+Balanced on global routes    top        route   -0.4, -0.4 ps      +218.9       +9.1      0         0    7,959      `Top route`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
@@ -57,8 +62,9 @@ routing. Cell area is in um2, without SRAMs and partitions, and includes the
 scan flops and the buffers of repair.
 
 The clean-checkout rows come from ``bash .ci/run`` on a fresh clone of
-commit ``03e9e7e``, which passed all 16 of its checks; the README's figures
-are from that run. Placement hold is a preview with ideal clocks. The
+commit ``03e9e7e``, which passed all 16 of its checks. The rows after them
+come from ``make route-part`` and ``make route-top`` on this machine, with
+the flow's own extraction. Placement hold is a preview with ideal clocks. The
 functional runs (testbench, coverage and mutants) are recorded in
 `Function first`_, and the equivalence proofs in `Equivalence first`_.
 
@@ -77,3 +83,5 @@ functional runs (testbench, coverage and mutants) are recorded in
 .. _Clean checkout: clean_checkout.rst
 .. _Function first: function_first.rst
 .. _Equivalence first: equiv_first.rst
+.. _Partition sign-off: part_signoff.rst
+.. _Top route: top_route.rst

@@ -17,9 +17,9 @@ if {$level eq "kitwe_mvx"} {
 }
 read_def build/$level/final.def
 
-# Draw the routed level as its outline and blocks
+# Draw the routed level with its signal layers, under the M8 and M9 mesh
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.7 {*}$hidden $out
