@@ -781,7 +781,24 @@ Floorplan
 Each level's floorplan is derived from the data flow and the measured cell
 area, and is recomputed at each synthesis. Figures below are from the
 one-lane placement (run "Two lanes against one") and rest on typical-only
-SRAM views, so they are estimates. No level has been routed yet.
+SRAM views, so they are estimates. Both levels have since been routed (runs
+"Partition sign-off" and "Top route"), and the outlines at the RTL freeze
+are given below.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``266423c``, after both levels were routed to
+GDS and signed off once. From then on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message. The
+outlines of that build can join the limits:
+
+==============  ==========  ==========  ===========
+Level           Width       Height      Area
+==============  ==========  ==========  ===========
+``kitwe_part``  252.720 um  90.990 um   22,995 um2
+``kitwe_mvx``   517.104 um  312.120 um  161,398 um2
+==============  ==========  ==========  ===========
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -1366,6 +1383,14 @@ The testbench checks:
 * every AXI burst against the interface (ID, length, size, INCR, 512-byte
   alignment, strobes, ``wlast``) and every valid held with stable payload
 * the final memory image against the model's
+* round-robin service of the collocated reads: once a core's read is
+  waiting, no other core is served twice before it
+* writes after a NoC reset: a write answered before the reset is never
+  issued again, and the unanswered ones return in their first order ahead
+  of any read
+* release from a core reset: no core port opens in the first five
+  ``core_clk`` edges after ``core_rst_n`` rises, the two synchronizer stages
+  and the three registers between the pin and the ready
 * completion of every op, with a watchdog of 5,000 ``core_clk`` cycles
   without a transfer and a time limit
 
@@ -1408,12 +1433,13 @@ Plusargs                                            Case       Drives and checks
 ``+test=edges``                                     edges      requests on the CTU top and left edges                           1
 ``+test=order``                                     order      requests after overlapping commits, CTU and row starts           4, 15
                                                                right after large end-of-CTU commits
-``+test=pictures``                                  pictures   three pictures (heights 200, 392, 520), fewer rows than cores,   5, 6
-                                                               their own bases, factors and lags
+``+test=pictures``                                  pictures   13 pictures of 1 to 6 CTU rows, fewer rows than cores, their     5, 6, 17
+                                                               own bases, factors up to 4095 and lags
 ``+test=stalls +seed=3``                            workload   random back-pressure and gaps on every channel                   1
 ``+test=core_reset +seed=5``                        workload   ``core_rst_n`` alone mid-write and mid-read, rerun from the      6, 7
                                                                first cycle after the reset
-``+test=noc_reset +seed=7``                         workload   ``noc_rst_n`` with the NoC model mid-read and mid-write          7, 8, 13
+``+test=noc_reset +seed=7``                         workload   three ``noc_rst_n``, mid-read, mid-write and in a write burst    7, 8, 13
+                                                               after three writes were answered
 ``+test=both_resets +seed=11``                      order      both resets from a random start state, then in six successive    7
                                                                ``core_clk`` and three ``noc_clk`` cycles of a transfer
 ``+test=edges +stall +seed=13``                     edges      edge case under back-pressure                                    1
@@ -1461,5 +1487,7 @@ Not covered
 * The order in which sets of different lanes leave is not checked, because
   the interface leaves it free. With one lane there is none.
 * The read bypass for a neighbor inside a CU already read is not built.
-* The clock tree, routing, extraction, IR drop and the port-register
-  insertion rule have not been run.
+* The write-buffer lock and the write-response slot tags of the NoC port
+  are exercised by no run with a response held back while the other buffer
+  fills, so three mutants there survive. A fetch-queue count that cannot
+  reach five and two others are equivalent under the interface.

@@ -48,7 +48,7 @@ New RTL, route               partition  route   +18.5, 0           n/a          
 Clean checkout 03e9e7e       partition  place   -3.3, -6.7 ps      n/a          -7.0      0.10      n/a  9,076      `Clean checkout`_
 Clean checkout 03e9e7e       partition  route   +18.5, 0           n/a          +8.3      0         0    9,575      `Clean checkout`_
 Clean checkout 03e9e7e       top        place   +9.2, 0            +201.7       -3.5      0.10      n/a  6,935      `Clean checkout`_
-M5 straps at 2.7 um         partition  route   +12.2, 0           n/a          +9.5      0         0    9,640      `Partition sign-off`_
+M5 straps at 2.7 um          partition  route   +12.2, 0           n/a          +9.5      0         0    9,640      `Partition sign-off`_
 Core-port inputs at 330 ps   partition  route   -7.6, -204 ps      n/a          +9.7      0         0    9,643      `Partition sign-off`_
 89 um band                   top        groute  n/a                n/a          n/a       62,031    n/a  n/a        `Top route`_
 Edge strips                  top        route   -37.5, -1,327 ps   +217.0       +8.9      0         0    7,786      `Top route`_
