@@ -11,34 +11,6 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
-# Lay a wire over each pin that meets a partition pin by abutment
-# These nets need no routing, so the extractor would find no wire on them and leave them without parasitics.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set stubs 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getWire] ne "NULL"} continue
-  set partition_pin ""
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "kitwe_part"} { set partition_pin $iterm }
-  }
-  if {$partition_pin eq ""} continue
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set layer [$box getTechLayer]
-  set half [expr {[$layer getWidth] / 2}]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  $encoder newPath $layer ROUTED
-  $encoder addPoint $x [expr {[$box yMin] + $half}]
-  $encoder addPoint $x [expr {[$box yMax] - $half}]
-  $encoder end
-  incr stubs
-}
-puts "final: $stubs abutted pins covered by a wire"
-
 # Write the database, layout and netlist
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
