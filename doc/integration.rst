@@ -41,9 +41,10 @@ balanced to a ``core_clk`` insertion delay of 650 ps. Inside the block the
 insertion delay stays at or below 650 ps to every flip-flop and SRAM, and
 the core-port registers of each partition are balanced to between 620 and
 650 ps so that they neither launch early into the cores nor take time from
-the inputs. This rule stands in the plan, but the clock tree has not been
-built yet, so no figure confirms it. You must time the core ports against
-the cores' own clock latency at both the slow and the fast corner.
+the inputs. The routed design reaches them at 586 to 601 ps, under that
+window, and every sink at 608 ps at most (``make check-insertion``). You must
+time the core ports against the cores' own clock latency at both the slow
+and the fast corner.
 
 The ``m_axi_*`` ports are timed with 500 ps of input and output delay on
 ``noc_clk``.
@@ -118,10 +119,14 @@ Limits of this build
 
 * ``LANES`` is 1, so each core has one request, one candidate-set and one
   commit channel.
-* Both levels have been placed but not routed. The clock tree, extraction,
-  IR drop, DRC and LVS have not been run, and every figure rests on
-  typical-only SRAM views, so all timing and area figures are estimates.
-* The core-port insertion rule above is not met by a built tree yet.
+* Both levels are routed to GDS and have been through the sign-off run,
+  whose open items stand in ``signoff/pending``. Every timing and power
+  figure rests on typical-only SRAM views and is an estimate.
+* The core-port registers sit under the insertion window above.
+* The partition misses setup by 11.9 ps at its core-port inputs, which it
+  times with 330 ps of input delay to leave 40 ps for the top's tree.
+* The NoC port does not read ``bresp`` or ``rresp``: the NoC must answer
+  every transfer, and an error response is taken as done.
 * The line handoff measured at the ports is a listed miss against the
   specification's 10-cycle limit, and a picture one CTU wide misses it for
   wide last CUs (see the Kitwe-MVX plan, section "Verification plan").
