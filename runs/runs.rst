@@ -64,7 +64,8 @@ scan flops and the buffers of repair.
 The clean-checkout rows come from ``bash .ci/run`` on a fresh clone of
 commit ``03e9e7e``, which passed all 16 of its checks. The rows after them
 come from ``make route-part`` and ``make route-top`` on this machine, with
-the flow's own extraction. Placement hold is a preview with ideal clocks. The
+the flow's own extraction. `Clean checkout, routed`_ records the CI run
+on a fresh clone after both levels were routed. Placement hold is a preview with ideal clocks. The
 functional runs (testbench, coverage and mutants) are recorded in
 `Function first`_, and the equivalence proofs in `Equivalence first`_.
 
@@ -85,3 +86,4 @@ functional runs (testbench, coverage and mutants) are recorded in
 .. _Equivalence first: equiv_first.rst
 .. _Partition sign-off: part_signoff.rst
 .. _Top route: top_route.rst
+.. _Clean checkout, routed: clean_checkout_routed.rst
