@@ -14,8 +14,10 @@ motion and writes compressed motion. The design is implemented in ASAP7 at
 
 **Status: not signed off.** Both levels are routed to GDS with no router
 marker and have been through the whole `signoff run`. The partition's run
-ends with its setup slack and the line-handoff goal open, and the top's run
-with the items listed below. Every open item stands in `signoff/pending`.
+ends `SIGNOFF OPEN` with its setup slack and the line-handoff goal open. The
+top's run fails on IR drop, slew and a setup miss of 0.8 ps, and reads the
+abutted encoder-core nets as having no parasitics. Every open item stands in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -36,14 +38,15 @@ stage reports under `build/<level>/reports/`, the project's checks
 (`make check-flat-timing`, `check-insertion`, `check-targets`,
 `check-scan`, `check-reset-x`), and the sign-off runs `signoff run
 signoff/<level>.toml --record` (excerpts in `runs/part_signoff.rst` and
-`runs/top_signoff.rst`). Slack is at the slow corner (SS, 0.63 V, 100 C) for
+`runs/top_signoff.rst`). The clean-checkout CI run of commit `417b3ae`
+repeated every flow figure (`runs/clean_checkout_routed.rst`). Slack is at the slow corner (SS, 0.63 V, 100 C) for
 setup and the fast corner (FF) for hold, with 5% derates, 10% on the
 typical-only SRAM views, so every figure that touches an SRAM is an
 estimate.
 
 | Item | Target | Result | Status |
 |---|---|---|---|
-| core_clk | 1.40 GHz (714 ps) | partition sign-off: setup -11.9 ps on 153 core-port input paths, hold met; top flow: setup -5.3 ps, hold +7.1 ps; flat timing of both levels: setup -3.8 ps, hold +6.6 ps | missed, listed |
+| core_clk | 1.40 GHz (714 ps) | partition sign-off: setup -11.9 ps on 153 core-port input paths, hold met; top sign-off: setup -0.8 ps on 2 endpoints, hold met; top flow: setup -5.3 ps, hold +7.1 ps; flat timing of both levels: setup -3.8 ps, hold +6.6 ps | missed, listed |
 | noc_clk | 1.00 GHz | top flow: setup +198.4 ps, hold +7.9 ps | met in the flow |
 | Scan shift | 100 MHz | flat timing in shift mode: setup +151.4 ps, hold +6.6 ps; partition sign-off passes shift at every corner | met |
 | Core-port delays | 290 ps in and out | in the constraints at both levels; the partition keeps 40 ps more for the top's clock derates | met in constraints |
@@ -52,7 +55,7 @@ estimate.
 | SLVT share | at most 32% of cells per level | 0% at both levels | met |
 | Partition utilization | 63% | 71.3% of the die with taps and SRAMs, 59.5% of the die less the SRAMs; the check's band is 61% to 71% | missed, listed |
 | Top channels | at most 12 um | 11.664 um on both edges | met |
-| Static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition within 0.6% (sign-off `ir`); top: see `runs/top_signoff.rst` | partition met |
+| Static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.577% on VDD and 0.571% on VSS; top 4.26% on VDD and 4.60% on VSS, worst over `u_part1` (sign-off `ir`) | partition met, top missed, listed |
 | Candidate throughput | one list per lane every 4 cycles | 3.904 cycles per list (`+test=workload`) | met |
 | Request to candidate set | at most 12 cycles | 12 cycles (`+test=latency`) | met |
 | Line handoff | at most 10 cycles | 51 cycles at the ports (`+test=latency`); 6 cycles from commit to grant in the crossbar's cycle table, which no check measures | missed, listed |
@@ -149,6 +152,13 @@ committed files.
   it by abutment, with no wire. This stands as a `tool:` row in
   `signoff/pending`: a wire laid over each pair stopped the command's
   extraction.
-* The top's other sign-off items are listed in `runs/top_signoff.rst` and
-  `signoff/pending`.
+* The top's static drop is 4.26% on VDD and 4.60% on VSS against its 2.4%
+  share. The M7 straps and their cuts over the partitions carry each
+  partition's 86.9 mW, and must be made denser before the grid is frozen.
+* At the top 61 pins exceed the slew limit at SS, most behind the
+  partitions' unbuffered output pins, and the command counts 3,387 ports
+  without a buffer of the top's own, because the encoder-core pins join the
+  partitions by abutment.
+* The top misses setup by 0.8 ps on two registers of `u_part3`'s
+  collocated queue at the far end of the band.
 * The kit update by ECO has not started.
