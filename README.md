@@ -105,7 +105,10 @@ failing on a bad input. It prints one line per check and a closing
 
 `make signoff` is the sign-off: it rebuilds every level from the checkout and
 prints each level's verdict and the outcome of every project check. Only a
-`SIGNOFF PASS` at every level with every check passing is signed off.
+`SIGNOFF PASS` at every level with every check passing is signed off. The
+verdicts above come from the same steps run one at a time on the build in
+`build/` (`make gds-part gds-top`, `signoff run` at each level, then each
+check), not from one call of `make signoff`.
 
 You need the installed `signoff` command, which is the project's sign-off,
 KLayout's Python module for the GDS merge, OpenROAD for the pictures, and the
