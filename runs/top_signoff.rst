@@ -73,6 +73,16 @@ The run on the build of commit ``b74d9c2``, with ``--record``:
    FAIL  ir           0 of 2 items passed
          fail drop/VDD: 4.2635 % (at most 2.4), 26.9 mV at u_part1 (390.744, 284.771)
          fail drop/VSS: 4.6002 % (at most 2.4), 29 mV at u_part1 (386.409, 262.489)
+   PASS  drc          3 of 3 items passed, 3439 s
+         note: the deck ran on 333 of the die's 1664 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+
+The routing check, the levels check and the goals had not ended 72 minutes
+into the run, when these records were written, so this run gives no figure
+for them.
 
 The rows for the failing items were added to ``signoff/pending`` while the
 run went on. The drop is worst over ``u_part1``, with every M9 strap taken
