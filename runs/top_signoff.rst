@@ -80,9 +80,13 @@ The run on the build of commit ``b74d9c2``, with ``--record``:
    PASS  exceptions   3 of 3 items passed
    PASS  sdc          21 of 21 items passed
 
-The routing check, the levels check and the goals had not ended 72 minutes
-into the run, when these records were written, so this run gives no figure
-for them.
+   PASS  routing      6 of 6 items passed, 4557 s
+   OPEN  levels       kitwe_part: build/signoff/kitwe_part/report.json says OPEN
+   OPEN  goals        2 of 3 items passed        bench_line_handoff_cycles 51 (at most 10)
+   SIGNOFF FAIL kitwe_mvx (not signed off): 23 passed; failed: ir, slack, electrical;
+                open: parasitics, levels, goals
+
+The top's power at SS is 463.0 mW with each partition's own run counted.
 
 The rows for the failing items were added to ``signoff/pending`` while the
 run went on. The drop is worst over ``u_part1``, with every M9 strap taken

@@ -15,11 +15,10 @@ motion and writes compressed motion. The design is implemented in ASAP7 at
 **Status: not signed off.** Both levels are routed to GDS with no router
 marker and have been through the whole `signoff run`. The partition's run
 ends `SIGNOFF OPEN` with its setup slack and the line-handoff goal open. The
-top's run passes DRC, LVS, crossings, structure, power and its clock and
-constraint checks, fails on IR drop, slew and a setup miss of 0.8 ps, and
-reads the abutted encoder-core nets as having no parasitics. Its routing and
-levels checks had not ended when this was written (`runs/top_signoff.rst`).
-Every open item stands in `signoff/pending`.
+top's run ends `SIGNOFF FAIL` (23 passed, DRC, LVS and routing among them):
+it fails on IR drop, slew and a setup miss of 0.8 ps, and reads the abutted
+encoder-core nets as having no parasitics (`runs/top_signoff.rst`). Every
+open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -61,7 +60,7 @@ estimate.
 | Candidate throughput | one list per lane every 4 cycles | 3.904 cycles per list (`+test=workload`) | met |
 | Request to candidate set | at most 12 cycles | 12 cycles (`+test=latency`) | met |
 | Line handoff | at most 10 cycles | 51 cycles at the ports (`+test=latency`); 6 cycles from commit to grant in the crossbar's cycle table, which no check measures | missed, listed |
-| Router markers | none | 0 at both levels; the sign-off `routing` check passes at the partition, and DRC passes at both levels | met |
+| Router markers | none | 0 at both levels; the sign-off `routing` and DRC checks pass at both levels | met |
 | Testbench | every run passes | every run passes at both levels | met |
 | Mutants | 26 of 30 and 14 of 20 per level | partition 27 of 30 and 20 of 20; top 28 of 30 and 14 of 20 | met |
 | Coverage | 90% of lines and branches | above 99% at both levels | met |
