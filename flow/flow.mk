@@ -113,10 +113,10 @@ final-part: $(PART_DIR)/final.odb
 gds-part: $(PART_DIR)/final.gds
 
 $(PART_DIR)/final.stamp: $(PART_DIR)/routed.odb FORCE
-	$(call stamp,$(PART_DIR)/routed.odb $(FLOW_LIB) flow/kitwe_part/setup.tcl flow/kitwe_part/final.tcl,)
+	$(call stamp,$(PART_DIR)/routed.odb $(FLOW_LIB) flow/kitwe_part/setup.tcl flow/final.tcl,)
 
 $(PART_DIR)/final.odb: $(PART_DIR)/final.stamp
-	$(call run_stage,$(@D),final,$(PNR_RUN) flow/kitwe_part/final.tcl)
+	$(call run_stage,$(@D),final,FLOW_LEVEL=kitwe_part $(PNR_RUN) flow/final.tcl)
 
 $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef: $(PART_DIR)/final.odb
 
@@ -152,10 +152,10 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call run_stage,$(@D),detailed_route,$(PNR_RUN) flow/kitwe_mvx/detailed_route.tcl)
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/routed.odb FORCE
-	$(call stamp,$(TOP_DIR)/routed.odb $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/final.tcl,)
+	$(call stamp,$(TOP_DIR)/routed.odb $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/final.tcl,)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(call run_stage,$(@D),final,$(PNR_RUN) flow/kitwe_mvx/final.tcl)
+	$(call run_stage,$(@D),final,FLOW_LEVEL=kitwe_mvx $(PNR_RUN) flow/final.tcl)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 

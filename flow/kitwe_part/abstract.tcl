@@ -20,7 +20,7 @@ read_spef $build_dir/final.spef
 
 # Write the timing view of this corner, and the LEF once
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
-# The obstructions cover the pins too, and the flow opens windows around them afterwards.
+# The obstructions cover the pins too, and the flow opens them along the pin edges afterwards.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.closed.lef
 }

@@ -1,6 +1,6 @@
-# Partition final views
+# Final views of a level
 
-source flow/kitwe_part/setup.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 load_design SS $build_dir/routed.odb
 
 # Fill every row gap
