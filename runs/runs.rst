@@ -65,7 +65,9 @@ The clean-checkout rows come from ``bash .ci/run`` on a fresh clone of
 commit ``03e9e7e``, which passed all 16 of its checks. The rows after them
 come from ``make route-part`` and ``make route-top`` on this machine, with
 the flow's own extraction. `Clean checkout, routed`_ records the CI run
-on a fresh clone after both levels were routed. Placement hold is a preview with ideal clocks. The
+on a fresh clone after both levels were routed. The sign-off runs of both
+levels are recorded in ``part_signoff.rst`` and ``top_signoff.rst``, and
+their figures in ``signoff.csv``. Placement hold is a preview with ideal clocks. The
 functional runs (testbench, coverage and mutants) are recorded in
 `Function first`_, and the equivalence proofs in `Equivalence first`_.
 
