@@ -17,6 +17,7 @@ read_spef $build_dir/final.spef
 source flow/kitwe_mvx/balance.tcl
 set estimate {}
 set routed 0
+set pin_drivers [dict create]
 
 # Read each partition's core-port and latest arrivals through both levels from the flat measurement of the ECO levels
 # The wider wires of the update slow both trees, so the branches that the frozen trim delayed now come too late.
@@ -66,17 +67,7 @@ foreach part $parts {
     odb::dbNet_destroy $feed
   }
   lappend changed [$driver getName]
-
-  # Take the pin's buffer to the LVT cell of its size where the branch is later than one stage
-  # With the removal alone the core-port registers came 1 to 3 ps over the window, and with the SLVT cell 5 ps under it.
-  # The arrival read after a removal is not trusted, because the nets that the removal joined carry no extracted wires yet.
-  if {$shift < -20.0} {
-    set fast [regsub {_R$} [[$driver getMaster] getName] _L]
-    if {[[ord::get_db] findMaster $fast] ne "NULL"} {
-      $driver swapMaster [[ord::get_db] findMaster $fast]
-      puts "eco clock: [$driver getName] now $fast"
-    }
-  }
+  dict set pin_drivers $part [list $driver $aim]
   if {$shift < 0} continue
 
   # Add delay stages ahead of the pin's buffer while the branch is late, as the frozen trim does
@@ -111,11 +102,108 @@ place_changes $changed
 unroute_changes [lsort -unique [concat $changed [moved_since $frozen_places]]]
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -top_routing_layer $max_layer
+
+# Choose each early branch's pin buffer on the routed and extracted branch
+# Removing a whole stage moves a branch by 15 to 20 ps, and the core-port registers spread over about 21 ps of the
+# 30 ps window, so the pin's buffer takes the rest: the threshold and size of its own, one size below and one above,
+# whichever brings the pin closest to its aim. A change of threshold keeps the cell's outline and pins, and so its wires.
+extract_parasitics -ext_model_file $update_dir/rcx_patterns.rules
+write_spef $build_dir/clock_routed.spef
+read_spef $build_dir/clock_routed.spef
+set resized {}
+dict for {part facts} $pin_drivers {
+  lassign $facts driver aim
+  set master [[$driver getMaster] getName]
+  if {![regexp {^BUFx(\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> drive flavor]} { error "eco clock: pin buffer $master of $part is no BUFx cell" }
+  set rank [lsearch -exact $sizes BUFx${drive}_ASAP7_75t_R]
+  if {$rank < 0} { error "eco clock: pin buffer $master of $part is not among the trim sizes" }
+  set candidates {}
+  foreach size [lrange $sizes [expr {max(0, $rank - 1)}] [expr {$rank + 1}]] {
+    foreach twin {_R _L _SL} {
+      set name [regsub {_R$} $size $twin]
+      if {[[ord::get_db] findMaster $name] ne "NULL"} { lappend candidates $name }
+    }
+  }
+  set before [clock_arrival_at $part/core_clk]
+  set offset [size_to_aim $driver [list $part/core_clk] $aim $candidates]
+  set chosen [[$driver getMaster] getName]
+  puts [format "eco clock: %s pin buffer %s -> %s, clock pin %.1f ps -> %.1f ps from the aim" $part $master $chosen [expr {$before - $aim}] $offset]
+  if {![same_pins [[ord::get_db] findMaster $master] [$driver getMaster]]} { lappend resized [$driver getName] }
+}
+if {[llength $resized] > 0} {
+  set before_sizing [placement_snapshot]
+  global_route -start_incremental
+  place_changes $resized
+  unroute_changes [lsort -unique [concat $resized [moved_since $before_sizing]]]
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_drc_sized.rpt -top_routing_layer $max_layer
+}
 set eco_setup_margin 5
 set scan_bits [lmap chain [lsearch -all [lrepeat 35 x] x] { format "scan_in\[%d\]" $chain }]
 set_input_delay {*}[at_mean_arrival core_clk] -max 110 [get_ports $scan_bits]
 run_hook eco_repair
 read_sdc $sdc_file
+
+# Delay the clock of each top register that still misses setup, by a buffer of its own on its clock pin
+# The registers that the repair cannot close capture from a late leaf of the top's tree on an early one (in the
+# first ECO of this top, the line-store bank registers at 646.8 ps into the scoreboard's parity bits at 533.8 ps), and
+# their own outgoing paths have far more slack than they miss by. The delay aims at the miss and the margin; a register
+# whose outgoing setup slack could not give that much keeps its clock. The hold repair that follows takes care of the
+# paths into the register, which the delay shortens.
+extract_parasitics -ext_model_file $update_dir/rcx_patterns.rules
+write_spef $build_dir/clock_repaired.spef
+read_spef $build_dir/clock_repaired.spef
+set skewed {}
+set skew_sizes {}
+foreach size {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
+  foreach flavor {_R _L _SL} {
+    set master [regsub {_R$} $size $flavor]
+    if {[[ord::get_db] findMaster $master] ne "NULL"} { lappend skew_sizes $master }
+  }
+}
+set misses [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -slack_max $eco_setup_margin -sort_by_slack]
+foreach path $misses {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {![regexp {^(.+)/[^/]+$} $endpoint -> name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set miss [expr {$eco_setup_margin - [get_property $path slack] + 3.0}]
+  set out [lindex [find_timing_paths -path_delay max -scenes slow -from [get_pins $name/CLK] -sort_by_slack] 0]
+  set room [expr {$out eq "" ? 1e9 : [get_property $out slack] - $eco_setup_margin}]
+  if {$room < $miss} {
+    puts [format "eco clock: %s misses by %.1f ps, but its own paths have %.1f ps; its clock stays" $name $miss $room]
+    continue
+  }
+  set start [clock_arrival_at $name/CLK]
+  set aim [expr {$start + $miss}]
+  lassign [$inst getLocation] x y
+  set next $clock_pin
+  set count 0
+  while {[clock_arrival_at $name/CLK] < $aim - $trim_least && $count < 3} {
+    set buffer [insert_clock_buffer [$next getNet] [list $next] $delay_buffer clkbuf_skew_[llength $skewed]_$count \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    size_to_aim $buffer [list $name/CLK] $aim $skew_sizes
+    lappend changed [$buffer getName]
+    lappend skewed [$buffer getName]
+    set next [$buffer findITerm A]
+    incr count
+  }
+  puts [format "eco clock: %s clock %.1f ps -> %.1f ps (miss %.1f ps, own paths %.1f ps)" $name $start [clock_arrival_at $name/CLK] $miss $room]
+}
+if {[llength $skewed] > 0} {
+  set before_skew [placement_snapshot]
+  global_route -start_incremental
+  place_changes $skewed
+  unroute_changes [lsort -unique [concat $skewed [moved_since $before_skew]]]
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_drc_skew.rpt -top_routing_layer $max_layer
+  set_input_delay {*}[at_mean_arrival core_clk] -max 110 [get_ports $scan_bits]
+  run_hook eco_repair
+  read_sdc $sdc_file
+}
+puts "eco clock: [llength $skewed] buffers delay the clocks of late capture registers"
 run_hook route_check
 
 # Fill every row gap and join the supplies
