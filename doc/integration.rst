@@ -279,14 +279,19 @@ for you:
 
 * The outline, pins, pin order, SRAM placement and power grid are as frozen
   at both levels (``make check-eco-frozen``).
-* 15,719 banned instances in the partition and 9,985 in the top are
+* 15,719 banned instances in the partition and 9,070 in the top are
   swapped for allowed cells of the same function. No banned instance is
   left (``make check-eco-banned``).
-* 22 of the top's port buffers on core outputs are ``BUFx4`` instead of
+* 110 of the top's port buffers on core outputs are ``BUFx4`` instead of
   ``BUFx2``.
-* Each partition's clock branch loses the frozen trim's delay stage and its
-  pin buffer is an LVT cell, so the core-port registers are at 621.9 to
-  640.0 ps and the insertion delay at most 640.4 ps.
+* Each partition's clock branch loses the frozen trim's delay stage, and
+  its pin buffer is chosen again on the routed branch (``u_part0``
+  ``BUFx10``, ``u_part1`` and ``u_part2`` ``BUFx12``, ``u_part3`` ``BUFx2``
+  LVT), so the core-port registers are at 625.4 to 645.8 ps and the
+  insertion delay at most 646.2 ps (flat timing of the ECO levels).
+* Three of the top's scoreboard registers have a clock buffer of their own
+  that delays their clock by 18 to 41 ps (useful skew on paths from the
+  line-store banks).
 * Timing views, SPEF and netlists of the ECO levels are those of
   ``build/handoff/eco/``. Their SPEF is extracted with the update's rules.
 
@@ -299,10 +304,6 @@ Open items
 * No level gives ``SIGNOFF PASS``. Both partition runs are open only on the
   line-handoff goal, which sign-off's port-level bench cannot measure; the
   project's ``make check-line-handoff`` measures 10 cycles against 10.
-* After the kit update the ECO top misses setup by 32.6 ps on three paths
-  from the line-store banks to the scoreboard, and its core-port registers
-  sit at 614.9 to 636.1 ps, up to 5.1 ps earlier than the window's 620 ps
-  allows. The frozen top meets both. The ECO top's sign-off run has not been made.
 * The top's routing was changed after the clean-checkout sign-off run, to
   keep its wires clear of the partitions' supply shapes outside their
   outline; its layout checks were run again, not the whole sign-off

@@ -1094,8 +1094,25 @@ The top's tree is built in ``flow/kitwe_mvx/clock.tcl``:
   logic behind it.
 * The kit-update ECO has a clock stage of its own (``flow/eco/clock.tcl``).
   The update's wider wires make both trees slower, so it removes the trim's
-  stage where a branch is early and takes the pin buffer to the LVT cell of
-  its size where one stage is not enough.
+  stage where a branch is early. A whole stage moves a branch by 15 to
+  20 ps, and the core-port registers of one partition spread over about
+  17 to 21 ps of the 30 ps window, so a stage alone can land a branch a few
+  ps outside it. Once the branch is routed and extracted again, the pin
+  buffer is chosen among its own size and one size on either side, in each
+  threshold, whichever brings the pin closest to its aim. Here the pin's
+  buffer may change, unlike in the frozen trim, because the choice is made
+  on the extracted branch and then measured through both levels by ``make
+  check-eco-targets``.
+* The same stage gives a clock buffer of its own to each top register that
+  still misses setup after the ECO's repair, sized to delay its clock by
+  the miss and 3 ps more, where the register's own outgoing paths have that
+  much slack (useful skew). In the ECO of the top of commit ``de69da4`` the
+  scoreboard's parity and row bits, on an early leaf (about 534 ps), took
+  data from line-store bank registers on a late one (about 647 ps); the
+  update's ban of the SLVT launch flop and of the AOI33 xp33 gate on the
+  path made it miss by 32.6 ps, which the repair could not close by
+  sizing. Three registers were delayed by 18 to 41 ps. The hold repair that
+  follows covers the paths into them.
 
 ``noc_clk`` enters at the west edge of the band next to the NoC port and has
 a tree of its own.

@@ -128,3 +128,65 @@ SLVT (13.19% and 25.44%), utilization (67.1%), every scan chain and the
 four-state reset pass. ``make check-eco-banned`` (0 of 60,456 and 0 of
 69,077) and ``make check-eco-frozen`` pass. Both misses are listed in
 ``signoff/pending``; the ECO top's sign-off run was not made.
+
+ECO clock stage, second form (commit ``1cb98bf``)
+-------------------------------------------------
+
+The frozen levels were rebuilt from commit ``de69da4`` (``make gds-part
+gds-top``; the frozen top's flow slack is +10.0 ps, as in build H) and
+``make eco-part eco-top NUM=6`` took the update with the clock stage of
+commit ``1cb98bf``. The ECO partition is as before (+6.1 ps / +9.3 ps in
+its flow). The kit update's query found 134 banned cells; the frozen
+partition held 15,719 banned instances (350 SLVT scan flip-flops) and the
+frozen top 9,070 (447 SLVT scan flip-flops and one SLVT reset flop). The
+top's ECO sized 110 port buffers up from ``BUFx2`` to ``BUFx4`` and
+added 3,922 cells, removed 1,961, resized 7,382 and moved 236 before its
+clock stage. The ECO flow's own figures, in ps:
+
+==============================  ==============  =====================
+Step                            Top             Top ``noc_clk``
+==============================  ==============  =====================
+Frozen, kit's RC                -30.7 / +7.5    +135.3 / +7.0
+Frozen, update's RC             -34.8 / +7.6    +132.5 / +7.2
+Banned cells swapped            -50.8 / +7.8    +132.8 / +7.2
+After repair (flat, SS)         -36.0 / n/a     n/a
+After the clock stage           +12.0 / +7.7    +131.6 / +8.0
+==============================  ==============  =====================
+
+Two changes to the clock stage made that:
+
+* Each partition's trim stage is removed as before, and the branch is then
+  routed and extracted; the pin buffer is chosen on that extraction among
+  its own size and one size on either side in each threshold. The pins
+  came 0.5 to 5.6 ps late of their aims after the removal, and within
+  0.7 ps after the choice (``u_part0`` ``BUFx8`` to ``BUFx10``, ``u_part3``
+  ``BUFx3`` to ``BUFx2`` LVT, ``u_part1`` and ``u_part2`` kept ``BUFx12``).
+  Flat timing then puts the core-port registers at 625.4 to 645.8 ps
+  (614.9 to 636.1 ps with the LVT pin buffer of the first form).
+* The three registers that the repair could not close (the scoreboard's
+  ``parity[32]``, ``row[20][1]`` and ``row[46][1]``, each taking data from a
+  line-store bank register on a leaf about 113 ps later) got a clock buffer
+  each: their clocks moved from 569.2 to 610.5 ps, 567.7 to 594.0 ps and
+  566.7 to 584.6 ps (mean of early and late at SS), where their own
+  outgoing paths had 112 to 140 ps of slack. The repair that followed
+  mended the hold paths into them. Two attempts came first and gained
+  nothing: the repair with ``set_opt_config -close_reachable 0`` (the
+  frozen database carries 1, under which the repair counts the worst ends
+  as met), and the same with ``-all_gains``; both stayed at -32.6 ps. A
+  larger driver on the late branch (``clkbuf_2_1_0_core_clk``, ``BUFx8``
+  with a 127.5 ps slew) gave -10.8 ps on the same paths but moved 1,554
+  registers and broke other paths (-21 ps with ``BUFx12f``).
+
+Checks on these ECO levels, all passing: ``make check-eco-targets`` (flat
+func SS +2.1 ps, FF hold +7.7 ps, shift SS +165.5 ps and FF hold +7.7 ps;
+insertion 646.2 ps at most with the core-port registers at 625.4 to
+645.8 ps; SLVT 13.19% and 25.43%; utilization 67.1%; channels 11.664 um;
+every scan chain shifts; every control output known after reset), ``make
+check-eco-banned`` (0 of 60,456 and 0 of 69,073) and ``make
+check-eco-frozen``. A sign-off run of the ECO top limited to placement,
+frozen, parasitics, electrical, slack, corners, clocks and routing passed
+each of them but ``slack``, whose only failing item was the pending row of
+the old miss, which the command asked to have removed (setup +12.3 ps,
+hold +7.8 ps); the row is removed. ``make handoff`` then wrote the views of
+the frozen and ECO databases of both levels. The whole sign-off of the ECO
+top is in ``runs/release.rst``.
