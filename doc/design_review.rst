@@ -527,3 +527,25 @@ closing builds, and case 56 from the clean-checkout sign-off run. Where a case h
        routes again the 130 nets near them. No top wire is then closer than
        the deck allows (``runs/partition_edge.rst``).
      - sign-off ``drc`` of ``kitwe_mvx``
+   * - 57
+     - After the kit update the ECO top missed setup by 32.6 ps on three
+       paths from line-store bank registers on a late leaf of the top's tree
+       (about 647 ps) to scoreboard registers on an early one (about
+       534 ps). The frozen top met them with SLVT launch flops, which the
+       update bans, and the AOI33 xp33 gate on the path became an OA33 gate
+       and an inverter. The ECO's repair could not close them by sizing.
+     - high
+     - The ECO's clock stage gives each top register that still misses a
+       clock buffer of its own, aimed at the miss and 3 ps more, where its
+       own outgoing paths have the room; the hold repair follows. The ECO
+       top's flow slack is +12.0 ps (``runs/eco.rst``).
+     - sign-off ``slack`` of ``kitwe_mvx_eco``, ``make check-eco-targets``
+   * - 58
+     - The ECO's clock stage moved each partition branch by a whole trim
+       stage and then took the pin buffer to LVT by a fixed rule, which put
+       the core-port registers at 614.9 to 636.1 ps, under the window.
+     - medium
+     - The pin buffer is chosen on the routed and extracted branch, among
+       its own size and one on either side in each threshold. The registers
+       are at 625.4 to 645.8 ps.
+     - ``make check-eco-targets`` (insertion)

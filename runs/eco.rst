@@ -3,7 +3,7 @@ Kit-update ECO
 
 The kit update bans every SLVT flip-flop and latch and the xp33 sizes of the
 AOI and OAI gates, and raises the wire capacitance of M1 to M7 by a tenth.
-``make kit-update`` finds 141 banned cells by query in the kit's Liberty
+``make kit-update`` finds 134 banned cells by query in the kit's Liberty
 files (``build/kit_update/banned_cells.txt``). ``make eco-part eco-top``
 applies it to copies of the frozen routed databases: the partition of build
 F and the top of build G of "Closing both levels". The figures below come from the ECO's own stage reports
@@ -13,12 +13,12 @@ for hold, in ps.
 Banned instances
 ----------------
 
-=============  =========================  ==========================  ==================
-Level          Banned in the frozen layout  Of them SLVT flip-flops     Left after the ECO
-=============  =========================  ==========================  ==================
-``kitwe_part``  15,719                     350 (``SDFHx1`` to ``x4``)  0
-``kitwe_mvx``   9,985                      263 (``SDFHx1`` to ``x4``)  0
-=============  =========================  ==========================  ==================
+==============  ===========================  ==========================  ==================
+Level           Banned in the frozen layout  Of them SLVT flip-flops     Left after the ECO
+==============  ===========================  ==========================  ==================
+``kitwe_part``  15,719                       350 (``SDFHx1`` to ``x4``)  0
+``kitwe_mvx``   9,985                        263 (``SDFHx1`` to ``x4``)  0
+==============  ===========================  ==========================  ==================
 
 The frozen design holds no SLVT latch and no SLVT clock gate, so those
 kinds of the banned list had nothing to swap. Most banned instances are
