@@ -107,27 +107,41 @@ and the 826 core-port registers of each partition lie between 620 and
 latency.
 
 The table gives the arrivals that ``make check-insertion`` measured through
-both levels at the slow corner, on the final netlists and parasitics. The
-latest sink is a register of ``u_part2`` at 647.7 ps, against the cap of
-650 ps. Every partition's core-port registers lie within 10.1 ps of their
-mean. With the 5% late derate the latest arrival is 689.4 ps.
+both levels at the slow corner, on the final netlists and parasitics of the
+clean-checkout ``make signoff`` run (``runs/release.rst``). The latest sink
+is a register of ``u_part1`` at 642.8 ps, against the cap of 650 ps. Every
+partition's core-port registers lie within 10 ps of their mean. With the
+5% late derate the latest arrival is 684.2 ps.
 
 =====================  ====================  =========================  ==================
 Sinks                  ``core_clk`` pin      Core-port registers        All sinks, latest
 =====================  ====================  =========================  ==================
-``u_part0``            368.4 ps              631.2 to 647.6 ps          647.7 ps
-``u_part1``            367.5 ps              624.2 to 640.6 ps          640.7 ps
-``u_part2``            368.4 ps              631.2 to 647.6 ps          647.7 ps
-``u_part3``            367.6 ps              624.4 to 640.8 ps          640.9 ps
-Top registers                                                           601.5 ps
+``u_part0``            366.8 ps              625.0 to 641.4 ps          641.5 ps
+``u_part1``            369.2 ps              626.2 to 642.6 ps          642.8 ps
+``u_part2``            369.1 ps              626.2 to 642.5 ps          642.7 ps
+``u_part3``            362.2 ps              625.3 to 641.6 ps          641.8 ps
+Top registers                                                           606.4 ps
 =====================  ====================  =========================  ==================
 
-The top's own registers arrive between 537.9 and 601.5 ps, which is 32.2
-to 95.8 ps ahead of the partitions' mean of 633.7 ps. The flow's clock-trim
+After the kit-update ECO the same measurement gives:
+
+=====================  ====================  =========================  ==================
+Sinks                  ``core_clk`` pin      Core-port registers        All sinks, latest
+=====================  ====================  =========================  ==================
+``u_part0``            360.4 ps              625.4 to 642.5 ps          642.9 ps
+``u_part1``            362.6 ps              627.3 to 644.4 ps          644.8 ps
+``u_part2``            362.8 ps              627.8 to 644.8 ps          645.3 ps
+``u_part3``            355.8 ps              628.8 to 645.8 ps          646.2 ps
+Top registers                                                           633.6 ps
+=====================  ====================  =========================  ==================
+
+The top's own registers arrive between 538.7 and 606.4 ps in the frozen
+design (560.5 to 633.6 ps after the ECO), ahead of the partitions' mean of
+631.6 ps. The flow's clock-trim
 stage puts one buffer stage in front of each partition's ``core_clk`` pin
 after routing, because the routed tree reached the core-port registers at
-only 609.2 to 628.4 ps. The trim moved them later by 14.8 to 17.6 ps,
-according to its log.
+only 601.9 to 623.5 ps (flat measurement of the routed top before the
+trim, in the same build). The trim moved them later by 18.2 to 24.3 ps.
 
 ``make check-insertion`` measures the slow corner only, and 1,052 of the
 drivers it reads have no extracted parasitics. You must time the core ports

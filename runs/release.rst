@@ -4,76 +4,83 @@ Release 1.0 sign-off
 Clean-checkout run
 ------------------
 
-A fresh clone of commit ``fc68382`` ran ``THREADS=10 make signoff`` on this
-machine. It rebuilt every level from synthesis to GDS (923 s), ran
-``signoff run signoff/<level>.toml --record`` on the partition (1,638 s) and
-the top (6,124 s), the project's checks, the kit-update ECO of both levels
-(921 s) and the ECO partition's sign-off (1,890 s). The run was stopped
-during the ECO top's sign-off, because that run judged a top that the
-next commit changes (below); the hand-off step did not run. ``signoff run
---release`` was not run, because no level passes. The lock comparison was
-not applicable in that clone's folder; it passed in the partition's
-sign-off run of the same build in the project's own checkout.
+A fresh clone of commit ``de69da4`` ran ``THREADS=8 make signoff`` on this
+machine (``scripts/signoff.sh``), in a folder beside the project's own so
+that the lock comparison applies. While the top's sign-off ran, before any
+step of the kit-update ECO had started, the clone was fast-forwarded to
+commit ``08d7776``; nothing was edited in it. The commits between change
+``flow/eco/clock.tcl``, two rows of ``signoff/pending`` (those of the ECO
+top and of ``check-eco-targets``) and documents, none of which the steps
+that had run by then read: the frozen builds, the two frozen sign-off runs
+(the pending rows they apply are the ``tool:`` rows, unchanged) and the
+project's checks. Every step therefore used the files of ``08d7776``, and
+the run's closing line names that commit. The frozen levels of this run
+are also byte-identical in their final netlists to the project's own
+rebuild of them, and the ECO top's netlist is the same file as that of the
+project's own ECO build, which the ECO record describes.
+
+The steps and their times:
+
+=========================  ==========  =====================================
+Step                       Time        Outcome
+=========================  ==========  =====================================
+build (both levels, GDS)   568 s       passed
+``kitwe_part`` sign-off    1,221 s     ``SIGNOFF OPEN``, 27 passed
+``kitwe_mvx`` sign-off     3,164 s     ``SIGNOFF OPEN``, 27 passed
+floorplan, route           6 s         passed
+flat timing, insertion     39 s        passed
+targets                    9 s         passed
+scan shift, reset          124 s       passed
+line handoff               1 s         passed, 10 cycles against 10
+ECO build (both levels)    461 s       passed
+``kitwe_part_eco``         1,232 s     ``SIGNOFF OPEN``, 28 passed
+``kitwe_mvx_eco``          2,911 s     ``SIGNOFF FAIL``, 27 passed
+ECO banned, frozen         17 s        passed
+ECO targets                159 s       passed
+hand-off views             52 s        passed
+=========================  ==========  =====================================
+
+``signoff run --release`` was not run, because no level passes.
 
 ==================  ==================  ======  ================================================
 Level               Verdict             Passed  Failed or open
 ==================  ==================  ======  ================================================
-``kitwe_part``      ``SIGNOFF OPEN``    26      goals (line handoff, a ``tool:`` row)
-``kitwe_mvx``       ``SIGNOFF FAIL``    25      drc (M5.S.2, 2 markers); open: levels, goals
-``kitwe_part_eco``  ``SIGNOFF OPEN``    27      goals (line handoff, a ``tool:`` row)
-``kitwe_mvx_eco``   not judged          n/a     run stopped
+``kitwe_part``      ``SIGNOFF OPEN``    27      goals (line handoff, a ``tool:`` row)
+``kitwe_mvx``       ``SIGNOFF OPEN``    27      goals (line handoff, a ``tool:`` row); levels
+``kitwe_part_eco``  ``SIGNOFF OPEN``    28      goals (line handoff, a ``tool:`` row)
+``kitwe_mvx_eco``   ``SIGNOFF FAIL``    27      ir (configuration fault, below); open: levels, goals
 ==================  ==================  ======  ================================================
 
 The top's ``levels`` check is open because the partition's own run is open.
-The top's failing lines::
-
-   FAIL  drc          3 of 4 items passed, 3655 s
-           fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (425.10, 194.89) in kitwe_mvx, (425.10, 194.92) in kitwe_mvx; stock blocks have none
-   SIGNOFF FAIL kitwe_mvx (not signed off): 25 passed; failed: drc; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
-
 The line-handoff goal is open at every level, since sign-off's bench prints
-no ``line_handoff_cycles``::
+no ``line_handoff_cycles``; it prints the port-level interval
+(``bench_line_handoff_port_cycles`` 83) only::
 
    error bench_line_handoff_cycles: this run measured no figure bench_line_handoff_cycles
 
-Every project check of the frozen levels passed in that run: floorplan,
-route, flat timing, insertion, targets, scan shift, four-state reset and
-line handoff (figures below).
+The frozen top passed ``drc`` (3 of 3 items), ``lvs`` and ``routing``, which
+the run of ``fc68382`` had failed on two M5.S.2 markers; the partition-edge
+stage of ``53023be`` mended them (``runs/partition_edge.rst``).
 
-The fix and its checks
-----------------------
+The ECO top's failing lines::
 
-The DRC markers came from the partitions' outer cut arrays, which stand
-outside their outline where the abstract does not show them
-(``runs/partition_edge.rst``). Commit ``53023be`` adds a top stage that
-routes the top's wires clear of them. It changes only the routing of 130
-top nets, and the final netlist of the top is the same file as in the clean
-run, so the function, equivalence, structure, crossing, power-intent and
-constraint checks of that run stand for it. The layout was judged again on
-the rebuilt top (``make gds-top NUM=6`` in the project's checkout) with
-``signoff run signoff/kitwe_mvx.toml --only
-placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical``,
-and the project's layout checks ran on it:
+   ERROR ir           0 of 2 items passed, 1046 s
+           error drop/VDD: power.sources: ['M9', 28.0, 286.0] lies on no wire of VDD
+           error drop/VSS: power.sources: ['M9', 1.0, 283.0] lies on no wire of VSS
+   SIGNOFF FAIL kitwe_mvx_eco (not signed off): 27 passed; failed: ir; open: levels, goals; not applicable: antenna, rebuilt, faults, record
 
-==============================  ================================================
-Check                           Result on the top of ``53023be``
-==============================  ================================================
-sign-off ``drc``                pass, 0 markers on the same 325 windows
-sign-off ``lvs``, ``routing``   pass
-sign-off ``slack``              pass, setup +11.6 ps at SS, hold +7.4 ps
-sign-off ``clocks``             pass
-sign-off ``electrical``         pass
-sign-off ``parasitics``         pass
-sign-off ``corners``            pass
-sign-off ``placement``          pass
-sign-off ``macros``, ``grid``   pass
-``make check-route``            pass, 0 router markers, setup +12.0 ps
-``make check-flat-timing``      pass, func SS +10.0 ps, FF hold +7.5 ps
-``make check-insertion``        pass, 642.8 ps, registers 625.0 to 642.6 ps
-==============================  ================================================
-
-The run ended ``SIGNOFF PARTIAL`` (11 passed, antenna not applicable), as
-``--only`` runs do.
+The fault was in ``signoff/kitwe_mvx_eco.toml``: its bump sites were those
+of the die before the outline was redesigned (21 x 6 bumps, one at
+y = 286 um on a die 282.42 um tall), while the frozen configuration had the
+new die's. Commit ``26be2b1`` puts the output of ``scripts/bump_sites.py``
+in ``signoff/kitwe_mvx.bumps.toml`` and has both configurations include
+it. On the ECO top of the project's own build, whose final DEF is the same
+file as the clean run's, ``signoff run signoff/kitwe_mvx_eco.toml --only
+ir`` passed: VDD 1.73%, VSS 1.15%. The frozen top in a run of the same kind
+read 1.67% and 1.15%, where the whole clean run read 1.94% and 1.18%, so
+the ECO top's drop in a whole run is likely near 2.0%, under the 2.4%
+share. The whole sign-off of the ECO top with the mended configuration is
+below.
 
 Figures
 -------
@@ -81,26 +88,36 @@ Figures
 Sign-off figures of the clean-checkout run (``runs/signoff.csv``), slack at
 SS for setup and the worst corner for hold:
 
-=================================  ==============  ==============  ==================
-Figure                             ``kitwe_part``  ``kitwe_mvx``   ``kitwe_part_eco``
-=================================  ==============  ==============  ==================
-Setup slack at SS, func            +11.8 ps        +11.6 ps        +7.4 ps
-Hold slack, worst corner           +8.0 ps         +7.4 ps         +9.0 ps
-Setup slack at SS, shift           +6,689 ps       +208 ps         +6,693 ps
-Static IR drop, VDD and VSS        0.576%, 0.580%  1.94%, 1.18%    0.576%, 0.580%
-Mutants caught (all, control)      90%, 90%        93.3%, 80%      90%, 90%
-Line and branch coverage           99.8%, 99.6%    99.7%, 99.2%    99.8%, 99.6%
-Power at SS                        87.4 mW         464.3 mW        87.5 mW
-=================================  ==============  ==============  ==================
+=================================  ==============  ==============  ==================  ==============
+Figure                             ``kitwe_part``  ``kitwe_mvx``   ``kitwe_part_eco``  ``kitwe_mvx_eco``
+=================================  ==============  ==============  ==================  ==============
+Setup slack at SS, func            +11.8 ps        +11.6 ps        +7.4 ps             +12.3 ps
+Hold slack, worst corner           +8.0 ps         +7.4 ps         +9.0 ps             +7.8 ps
+Setup slack at SS, shift           +6,540 ps       +208 ps         +6,517 ps           +182 ps
+Static IR drop, worst rail         0.580%          1.94%           0.580%              see above
+Mutants caught (all, control)      90%, 90%        93.3%, 80%      90%, 90%            93.3%, 80%
+Line and branch coverage           99.8%, 99.6%    99.7%, 99.2%    99.8%, 99.6%        99.7%, 99.2%
+Power at SS                        87.4 mW         464.3 mW        87.5 mW             464.5 mW
+Placed cells (fill left out)       58,950          67,098          60,449              69,059
+=================================  ==============  ==============  ==================  ==============
 
-Project checks of the clean-checkout run on the frozen levels: flat timing
-func SS +9.6 ps, func FF hold +7.5 ps, shift met at SS and FF; insertion
-642.8 ps with the core-port registers of all four partitions at 625.0 to
-642.6 ps; SLVT 13.60% (partition) and 25.77% (top); partition utilization
-66.7%; channels 11.664 um; every scan chain shifts; every control output is
-known after reset; line handoff 10 cycles at ``u_part1/ls_data``.
+Project checks of the same run:
 
-The ECO top of commit ``53023be`` (``make eco-top NUM=3`` on the rebuilt
-top) ends its flow with core_clk setup -32.6 ps on three paths and hold
-+7.7 ps (``runs/eco.rst``); its sign-off run was not made. Every figure
-that touches an SRAM rests on typical-only views and is an estimate.
+=============================  ===========================================  ===========================================
+Check                          Frozen levels                                ECO levels
+=============================  ===========================================  ===========================================
+flat timing                    func SS +10.0 ps, FF hold +7.5 ps; shift     func SS +2.1 ps, FF hold +7.7 ps; shift
+                               SS +195.7 ps, FF hold +7.5 ps                SS +165.5 ps, FF hold +7.7 ps
+insertion                      642.8 ps; core-port registers 625.0 to       646.2 ps; core-port registers 625.4 to
+                               642.6 ps                                     645.8 ps
+SLVT share                     13.60% and 25.77%                            13.19% and 25.43%
+partition utilization          66.7%                                        67.1%
+channels, aspect               11.664 um; floorplan check passes            unchanged (``check-eco-frozen``)
+scan shift                     8 partition and 36 top chains shift          every chain shifts
+four-state reset               every control output known                   every control output known
+line handoff                   10 cycles at ``u_part1/ls_data``             RTL unchanged
+banned cells                   n/a                                          0 of 60,456 and 0 of 69,073
+=============================  ===========================================  ===========================================
+
+Every figure that touches an SRAM rests on typical-only views and is an
+estimate.

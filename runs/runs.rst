@@ -68,12 +68,17 @@ ECO on build H               top        eco     -32.6, -59.4 ps    +131.6       
 Clean make signoff fc68382   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
 Clean make signoff fc68382   top        final   +11.6, 0           met          +7.4      n/a       2    7,651      `Release sign-off`_
 Layout sign-off 53023be      top        final   +11.6, 0           met          +7.4      n/a       0    7,651      `Release sign-off`_
+ECO, second clock stage      top        eco     +12.0, 0           +131.6       +7.7      n/a       0    n/a        `Kit-update ECO`_
+Clean make signoff 08d7776   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
+Clean make signoff 08d7776   top        final   +11.6, 0           met          +7.4      n/a       0    7,651      `Release sign-off`_
+Clean make signoff 08d7776   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_
+Clean make signoff 08d7776   ECO top    final   +12.3, 0           met          +7.8      n/a       0    7,789      `Release sign-off`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
 overflow up to placement, and the global router's overflow in tracks from the
 global route on. DRC is the count of the router's markers after detailed
-routing, and in the three sign-off rows (stage ``final``) the count of
+routing, and in the sign-off rows (stage ``final``) the count of
 sign-off's DRC deck markers. Cell area is in um2, without SRAMs and partitions, and includes the
 scan flops and the buffers of repair.
 

@@ -14,22 +14,21 @@ motion and writes compressed motion. The design is implemented in ASAP7 at
 
 ## Release 1.0
 
-**Status: not signed off.** A clean checkout of commit `fc68382` ran
-`make signoff`: every level rebuilt to GDS, the partition and the ECO
-partition end `SIGNOFF OPEN` with every check passed but the line-handoff
-goal, which sign-off's port-level bench cannot measure (a `tool:` row;
-`make check-line-handoff` stands in and measures 10 cycles against 10).
-The top ended `SIGNOFF FAIL` on two DRC markers (M5.S.2) where a top wire
-came too close to a partition's supply cut array outside its outline;
-every other check of the top passed, the static IR drop included, and every
-project check of the frozen levels passed. Commit `53023be` routes the
-top's wires clear of those shapes; on the rebuilt top all eleven of sign-off's
-layout checks (drc, lvs, routing, slack, clocks and the rest) and the
-project's layout checks pass, but the whole `make signoff` was not run
-again. After the kit update the ECO top misses setup by
-32.6 ps on three line-store paths (listed in `signoff/pending`), and its
-sign-off run has not been made. The records are `runs/release.rst`,
-`runs/partition_edge.rst`, `runs/north_rows_vss.rst` and `runs/eco.rst`.
+**Status: not signed off.** A clean checkout ran `make signoff` once; the
+run ended at commit `08d7776` (`runs/release.rst` says how the clone was
+moved to it before the ECO steps). The partition and the top end
+`SIGNOFF OPEN` (27 checks passed at each), and so does the ECO partition
+(28 passed): at every level the only open item is the line-handoff goal,
+which sign-off's bench cannot measure, since the interval ends inside the
+top (a `tool:` row; `make check-line-handoff` stands in and measures 10
+cycles against 10), and at the top the `levels` check that follows from
+it. The ECO top ended `SIGNOFF FAIL` on `ir` alone, because its
+configuration fed the grid at the bump sites of the die before the
+outline was redesigned; commit `26be2b1` gives both tops one bump list,
+and sign-off's `ir` on the same ECO top then passed (VDD 1.73%, VSS
+1.15%). Every project check of the frozen and ECO levels passed in that
+run, and `make handoff` wrote the views of all four databases. No level
+gives `SIGNOFF PASS`, so `signoff run --release` was not run.
 
 ## Outline
 
@@ -44,37 +43,36 @@ goals hold it.
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` run of commit `fc68382`
-(`runs/release.rst`; sign-off figures also in `runs/signoff.csv`) and,
-where marked, from the top rebuilt at commit `53023be` with the
-partition-edge stage (`make gds-top`, sign-off's layout checks and the
-project's layout checks) and the ECO levels built on it (`make eco-part
-eco-top`). Slack is at the slow corner (SS) for setup and the worst corner
+Figures come from the clean-checkout `make signoff` run that ended at
+commit `08d7776` (`runs/release.rst`; sign-off figures also in
+`runs/signoff.csv`), except the ECO top's IR drop, which comes from
+sign-off's `ir` alone on the same database with the configuration of
+`26be2b1`. Slack is at the slow corner (SS) for setup and the worst corner
 for hold, with 5% derates and 10% on the typical-only SRAM views, so every
 figure that touches an SRAM is an estimate.
 
 | Item | Target | Frozen design | After the kit-update ECO | Status |
 |---|---|---|---|---|
-| core_clk setup and hold | 1.40 GHz (714 ps) | partition +11.8 ps / +8.0 ps; top +11.6 ps / +7.4 ps (sign-off of `fc68382`); top +11.6 ps / +7.4 ps (sign-off `slack` of `53023be`) | partition +7.4 ps / +9.0 ps (sign-off); top -32.6 ps on 3 paths / +7.7 ps (flow of `53023be`) | frozen met; ECO top setup missed, listed |
-| noc_clk setup and hold | 1.00 GHz | met in sign-off (top) | +131.6 ps / +8.0 ps (flow) | met |
-| Scan shift | 100 MHz, every chain | shift mode met at both levels (top +208 ps); 8 partition and 36 top chains shift (`make check-scan`) | every chain shifts (`make check-eco-targets`) | met |
-| Flat timing of both levels | no negative slack | func SS +9.6 ps, FF hold +7.5 ps, shift met; +10.0 ps at SS after the edge stage | func SS -32.6 ps, FF hold +7.7 ps, shift met | ECO missed, listed |
-| core_clk insertion | at most 650 ps, core-port registers at 620 to 650 ps | 642.8 ps; registers 625.0 to 642.6 ps (also after the edge stage) | 636.5 ps; registers 614.9 to 636.1 ps | ECO missed, listed |
+| core_clk setup and hold | 1.40 GHz (714 ps) | partition +11.8 ps / +8.0 ps; top +11.6 ps / +7.4 ps (sign-off) | partition +7.4 ps / +9.0 ps; top +12.3 ps / +7.8 ps (sign-off) | met |
+| noc_clk setup and hold | 1.00 GHz | met in sign-off (top) | met in sign-off (top) | met |
+| Scan shift | 100 MHz, every chain | shift mode met at both levels (top +208 ps); 8 partition and 36 top chains shift (`make check-scan`) | shift met (top +182 ps); every chain shifts | met |
+| Flat timing of both levels | no negative slack | func SS +10.0 ps, FF hold +7.5 ps, shift met | func SS +2.1 ps, FF hold +7.7 ps, shift met | met |
+| core_clk insertion | at most 650 ps, core-port registers at 620 to 650 ps | 642.8 ps; registers 625.0 to 642.6 ps | 646.2 ps; registers 625.4 to 645.8 ps | met |
 | Core-port and NoC port delays | 290 ps and 500 ps | in the constraints, met in sign-off | same | met |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.576% (VDD) and 0.580% (VSS); top 1.94% (VDD) and 1.18% (VSS) | partition 0.576% and 0.580% (sign-off); top grid unchanged, not run | met |
-| SLVT share | at most 32% of cells per level | 13.6% and 25.8% | 13.2% and 25.4% | met |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.580% (worst rail); top 1.94% (VDD) and 1.18% (VSS) | partition 0.580%; top 1.73% (VDD) and 1.15% (VSS) in sign-off's `ir` alone | met |
+| SLVT share | at most 32% of cells per level | 13.60% and 25.77% | 13.19% and 25.43% | met |
 | Partition utilization | 63%, check band 61% to 71% | 66.7% | 67.1% | met |
-| Outline | aspect 1.9 to 2.1, channels at most 12 um | 1.95, 11.664 um | unchanged (`make check-eco-frozen`) | met |
+| Outline | aspect 1.9 to 2.1, channels at most 12 um | 1.95, 11.664 um | unchanged (`make check-eco-frozen`, sign-off `frozen`) | met |
 | Candidate throughput | one list per lane every 4 cycles | 3.905 cycles per list | RTL unchanged | met |
 | Request to candidate set | at most 12 cycles | 12 cycles | RTL unchanged | met |
 | Line handoff | at most 10 cycles | 10 cycles at `u_part{k+1}/ls_data` (`make check-line-handoff`); sign-off's bench prints no figure | RTL unchanged | met by the project's check, open in sign-off (`tool:`) |
-| Router markers, DRC, LVS | none | 0 router markers; partition `drc` and `lvs` pass; top `drc` 2 markers (M5.S.2) in `fc68382`, none in `53023be` (sign-off `drc`, `lvs` and `routing` pass) | 0 router markers; partition `drc` and `lvs` pass; top not run | frozen met after the fix; ECO top not judged |
-| Testbench, coverage | every run, 90% of lines and branches | every run passes; 99.8% / 99.6% and 99.7% / 99.2% | RTL unchanged; partition sign-off repeats them | met |
-| Mutants | per the limits | partition 90% (control 90%), top 93.3% (control 80%) | RTL unchanged | met |
-| Equivalence | last netlist equal to the RTL | proved at both levels (sign-off `equiv`) | partition proved (ECO sign-off `equiv`); top not run | partition met, ECO top open |
+| Router markers, DRC, LVS | none | 0 router markers; `drc`, `lvs` and `routing` pass at both levels | same at both ECO levels | met |
+| Testbench, coverage | every run, 90% of lines and branches | every run passes; 99.8% / 99.6% and 99.7% / 99.2% | same in the ECO runs | met |
+| Mutants | per the limits | partition 90% (control 90%), top 93.3% (control 80%) | same | met |
+| Equivalence | last netlist equal to the RTL | proved at both levels (sign-off `equiv`) | proved at both ECO levels | met |
 | Reset | no control output unknown after reset | every control output known (`make check-reset-x`) | same | met |
-| Banned cells | none after the update | n/a | 0 of 60,456 and 0 of 69,077 (`make check-eco-banned`) | met |
-| SRAMs, outline, pins, grid | unchanged by the ECO | n/a | unchanged (`make check-eco-frozen`; partition sign-off `frozen`) | met |
+| Banned cells | none after the update | n/a | 0 of 60,456 and 0 of 69,073 (`make check-eco-banned`) | met |
+| SRAMs, outline, pins, grid | unchanged by the ECO | n/a | unchanged (`make check-eco-frozen`; sign-off `frozen`) | met |
 
 | Level | Synthesized cells | Placed cells, fill left out | Flip-flops |
 |---|---|---|---|
@@ -90,7 +88,7 @@ the top's count is that of commit `53023be`, from `make cell-breakdown`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as CI runs them (on a clean clone of `53023be`, 55 minutes on 5 threads beside other runs; about 35 minutes alone in an earlier measurement; the aim is 30) |
+| `make ci` | the landing checks, as CI runs them (on a clean clone of `1cb98bf`, 27 passed in 35 minutes on 5 threads beside a sign-off run; the aim is 30) |
 | `make signoff` | every level to GDS, the sign-off command at each level, the project's checks, the ECO levels, their sign-off and checks, and the hand-off views |
 | `make flow` | synthesis and placement of both levels, the partition through routing for its views |
 | `make route-part`, `make route-top` | clock tree, global and detailed routing of a level |
@@ -145,25 +143,36 @@ committed files.
 
 ## What is open
 
-* The top's static drop on VSS is 9.6% in the north port-buffer rows. The
-  mesh's last VSS strap on M8 and M9 ends 4.4 um below the north die edge,
-  and the M6 VSS strap over those rows is a 32 nm sliver that takes no cut.
-  Three grid changes failed (see `signoff/pending`); a full M6 VSS strap
-  inside the die over those rows is the next fix.
-* The line-handoff goal stays open in sign-off, because its bench sees only
-  ports and the interval ends inside the top. `make check-line-handoff`
-  measures it at the line-store port of the partition below: 10 cycles
-  against 10. A row-0 end run whose last CU is 128x128 was not measured as
-  one case, and by the RTL's count it would reach `ls_data` at 11 cycles
-  (design review case 48).
+* No level gives `SIGNOFF PASS`. The line-handoff goal stays open in
+  sign-off at every level, because its bench sees only ports and the
+  specification's interval ends inside the top (`tool:` rows in
+  `signoff/pending`). `make check-line-handoff` measures it at the
+  line-store port of the partition below: 10 cycles against 10. A row-0
+  end run whose last CU is 128x128 was not measured as one case, and by the
+  RTL's count it would reach `ls_data` at 11 cycles, its grant at 8 (design
+  review case 48).
+* The clean run's ECO top failed `ir` on a configuration fault, mended in
+  `26be2b1`; after that commit the ECO top's `ir` was run alone and its
+  whole sign-off once in the project's own checkout (`runs/release.rst`),
+  not in a second clean-checkout `make signoff`.
 * The line-store banks lie turned by 90 degrees, which a FinFET SRAM of this
   kit could not be (design review case 34). The memory views in use have no
   layout, so sign-off passes them.
 * The top M4 wires near the banks' pin edges were routed against a copy of
   the bank view with 0.3 um of M4 cleared; no check compares them with the
   kit's own view (design review case 35).
-* The placed design has about 317,500 cells against the plan's 260,000;
+* The placed design has about 316,000 cells against the plan's 260,000;
   removing repeaters that the top's wires do not need was not tried.
-* The README's figures come from the steps of `make signoff` run one by one
-  on this machine, not from one call of `make signoff` on a clean checkout,
-  and `signoff run --release` was not run because no level passes.
+* The partition-edge stage mends the top's routing after the clock trim;
+  the deeper fixes (obstructions from the floorplan on, or cut arrays
+  inside the partition) were not tried (`runs/partition_edge.rst`).
+* Sign-off's mutant draws leave survivors, within the bars: at the
+  partition 3 of 30 (`push_end` in `kitwe_commit_engine.sv` line 87,
+  `col_record_index` in `kitwe_fetch_engine.sv` line 482, the credit sum in
+  `kitwe_lane.sv` line 585) and 2 of 20 in control logic (`kitwe_lane.sv`
+  line 543, `kitwe_part.sv` line 269); at the top 2 of 30
+  (`kitwe_fetch_engine.sv` line 267, `kitwe_ls_bank.sv` line 161) and 4 of
+  20 in control logic (`kitwe_fetch_engine.sv` lines 156 and 534,
+  `kitwe_commit_engine.sv` line 381, `kitwe_noc_core.sv` line 223). They
+  have no new tests yet in this release (clean-checkout run of
+  `runs/release.rst`).
