@@ -1607,6 +1607,13 @@ The testbench checks:
   and the three registers between the pin and the ready
 * completion of every op, with a watchdog of 5,000 ``core_clk`` cycles
   without a transfer and a time limit
+* the ready hold after a configuration packet: every ready of the core is
+  low from the second cycle after the packet's transfer for as long as the
+  commits accepted ahead of it cannot have written. That time counts one
+  cycle a quad inside the picture, commits one after another and none
+  before its own transfer, and leaves out the last two cycles.
+* the list rate of the unstalled ``workload`` run: ``cycles_per_list`` at
+  most 4.0
 
 Case files that cannot be read or do not fit the build fail the run before
 it starts.
@@ -1652,7 +1659,8 @@ run ends with ``BENCH PASS`` on the RTL of this build.
 Plusargs                                            Case       Drives and checks                                                Review
 ==================================================  =========  ===============================================================  ========
 ``+test=workload``                                  workload   every lane busy, no stalls, ``cycles_per_list``, activity         1, 3
-``+test=latency``                                   latency    isolated requests, handoffs after last CUs 8, 64, 128 wide       2, 3, 16
+``+test=latency``                                   latency    isolated requests, handoffs after last CUs 8, 64, 128 wide,      2, 3, 16
+                                                               an eight-column picture whose row 1 starts after row 0 ends
 ``+test=edges``                                     edges      requests on the CTU top and left edges                           1
 ``+test=order``                                     order      requests after overlapping commits, CTU and row starts           4, 15
                                                                right after large end-of-CTU commits
@@ -1722,3 +1730,27 @@ Not covered
   are exercised by no run with a response held back while the other buffer
   fills, so three mutants there survive. A fetch-queue count that cannot
   reach five and two others are equivalent under the interface.
+* These mutants of the last mutant check change no port in any sequence
+  that the interface allows, so no test can catch them:
+
+  ==============================================  ==========================================================
+  Mutant                                          Why no port shows it
+  ==============================================  ==========================================================
+  fetch-queue count bit 0 in ``ls_send``          The count never passes four, so the bit changes no
+                                                  comparison with four.
+  own line fetch of ``u_part0`` on a CTU start    Core 0 starts every picture at row 0, which has no
+  that was not prefetched                         above line, and a core reset also restarts it at row 0.
+  readout index bit 5 of ``u_part1`` when an      No readout runs then, because a commit starts only
+  end-of-CTU commit has written                   after the readout, and the next readout starts at 0.
+  write-buffer port of the NoC port when no       Only the register file's write data changes, while
+  partition is picked                             its write enable is low.
+  start terms of the fetch engine's idle in       The start cycle already holds ``settle``. In the cycle
+  ``u_part2``                                     after, with nothing to fetch, a packet applies one
+                                                  cycle early, which the interface leaves open.
+  ``end_of_ctu`` in the commit's run condition    The last CU in coding order always reaches the CTU's
+                                                  last unit row inside the picture, so it has a run.
+  collocated record index bit 5 on hold           The 64 records of a read arrive in 64 cycles in a row,
+                                                  and a core reset clears the index.
+  lane output flag without the partition's        It differs only in the cycle after the reset pin
+  internal reset                                  rises, when the lane's FIFO and builder are still reset.
+  ==============================================  ==========================================================

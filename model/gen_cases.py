@@ -596,7 +596,47 @@ def case_latency(seed):
     index = case.request(1, request_word(0, 0, 5, 5, 0, 0, 0), lane=0)
     case.note(f"handoff wait: core 1 op {index} (lane 0) needs row 0 column 0 of the one-CTU-wide picture")
     code_ctu(case, narrow, 1, 0, style)
+    code_late_row(case, style)
     return case
+
+
+# Core 1 starts row 1 of an eight-column picture only after core 0 has ended row 0, so every line
+# fetch of row 1 reads a column whose runs have all been written, column 7 in the last line-store bank
+# included. Core 0 commits four 64x64 CUs per CTU back to back, so the fourth commit and the next
+# CTU start queue at the ingress behind two queued commits.
+def code_late_row(case, style):
+    wide = Picture(1024, 256, 0, col_base=0x04000, out_base=0x34000, scale=scale_table((256, 512), (-256,)))
+    quads = [(0, 0, 16, 16), (16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 16, 16)]
+    plain = Style(reuse=0.0)
+    for core in (0, 1):
+        send_picture_config(case, core, wide)
+    case.idle(1, 6000)
+
+    # Row 0 on core 0
+    for column in range(wide.columns()):
+        start_ctu(case, 0, wide, 0, column)
+        case.request(0, trial_request(case, wide, (32, 32), quads[0], style))
+        for cu_index, cu in enumerate(quads):
+            record, _ = cu_record(case, 0, wide, cu, plain, kind="inter")
+            index = case.commit(0, commit_word(record, end_of_ctu=int(cu_index == 3), history=1))
+        case.note(f"queued commits: core 0 op {index} ends CTU (0, {column}) as the fourth of four commits "
+                  f"in a row, and a CTU start or the end op follows it")
+
+    # Row 1 on core 1, with requests on the above-right record and on above-line unit 0 of column 7
+    for column in range(wide.columns()):
+        index = start_ctu(case, 1, wide, 1, column)
+        if column == 0:
+            case.note(f"late row: core 1 op {index} starts CTU (1, 0) of the eight-column picture after a "
+                      f"6000-cycle idle")
+        if column == 6:
+            index = case.request(1, request_word(28, 0, 2, 1, 0, 0, 0), lane=0)
+            case.note(f"late row: core 1 op {index} takes B0 from unit 0 of column 7, row 0")
+        if column == 7:
+            index = case.request(1, request_word(0, 0, 0, 1, 0, 0, 0), lane=0)
+            case.note(f"late row: core 1 op {index} takes B1 from unit 0 of column 7, row 0")
+            index = case.request(1, request_word(1, 0, 0, 1, 0, 0, 0), lane=1 % LANES)
+            case.note(f"late row: core 1 op {index} takes B2 from unit 0 of column 7, row 0")
+        code_ctu(case, wide, 1, column, style)
 
 
 def code_ctu_ordered(case, picture, row, column, style, cus):

@@ -21,6 +21,10 @@ module kitwe_mvx_tb;
   // The release passes two synchronizer stages, the top's register, the partition's register and the
   // registered ready, so no core port opens at the first five edges after core_rst_n rises
   localparam int RELEASE_EDGES = 5;
+  // One candidate set per lane every four cycles
+  localparam real LIST_CYCLES_LIMIT = 4.0;
+  // Edges left out at the end of a ready hold, for the apply decision and the registered ready
+  localparam int HOLD_MARGIN = 2;
 
   localparam logic [3:0] OP_REQUEST = 4'd0;
   localparam logic [3:0] OP_COMMIT = 4'd1;
@@ -360,6 +364,10 @@ module kitwe_mvx_tb;
   bit   ctu_parity [CORES];
   int   picture_width [CORES];
   int   picture_height [CORES];
+  int   commit_done_after [CORES];
+  int   hold_from [CORES];
+  int   hold_until [CORES];
+  int   hold_checks = 0;
   int   last_progress = 0;
   int   last_noc_beats = 0;
   int   core_reset_edges = 0;
@@ -543,6 +551,9 @@ module kitwe_mvx_tb;
       ctu_parity[k] = 1'b0;
       picture_width[k] = 0;
       picture_height[k] = 0;
+      commit_done_after[k] = 0;
+      hold_from[k] = 0;
+      hold_until[k] = -1;
       fetch_open[k].delete();
       fetch_returned[k] = 0;
       start_cycle[k] = 0;
@@ -552,6 +563,31 @@ module kitwe_mvx_tb;
     watch_count = 0;
     drivers_done = 1'b0;
   endtask
+
+  // Count the quads that a commit writes inside the picture, rounded down
+  function automatic int commit_quads(input int core, input logic [CMT_W-1:0] word);
+    int x_first;
+    int y_first;
+    int x_end;
+    int y_end;
+    int x_limit;
+    int y_limit;
+    if (ctu_column[core] < 0)
+      return 0;
+    x_first = int'(word[REC_CU_X +: 5]);
+    y_first = int'(word[REC_CU_Y +: 5]);
+    x_end = x_first + (1 << word[REC_CU_W +: 3]);
+    y_end = y_first + (1 << word[REC_CU_H +: 3]);
+    x_limit = picture_width[core] / 4 - ctu_column[core] * 32;
+    y_limit = picture_height[core] / 4 - ctu_row[core] * 32;
+    if (x_end > x_limit)
+      x_end = x_limit;
+    if (y_end > y_limit)
+      y_end = y_limit;
+    if (x_end <= x_first || y_end <= y_first)
+      return 0;
+    return (x_end - x_first) * (y_end - y_first) / 4;
+  endfunction
 
   // A request reads the above-right record as B0 when it touches the top and right CTU edges
   function automatic bit reads_above_right(input logic [REQ_W-1:0] word);
@@ -750,6 +786,12 @@ module kitwe_mvx_tb;
         if (core_reset_edges >= 3 && (req_ready[k] !== '0 || cmt_ready[k] !== 1'b0 || rsp_valid[k] !== '0))
           note_error($sformatf("core %0d port not idle in reset: req_ready %b cmt_ready %b rsp_valid %b",
                                k, req_ready[k], cmt_ready[k], rsp_valid[k]));
+
+      // Drop the ready holds, because the reset drops the commits and packets behind them
+      for (int k = 0; k < CORES; k++) begin
+        commit_done_after[k] = 0;
+        hold_until[k] = -1;
+      end
     end else begin
       if (core_reset_seen)
         for (int k = 0; k < CORES; k++)
@@ -785,6 +827,14 @@ module kitwe_mvx_tb;
         if ($isunknown({req_ready[k], cmt_ready[k], rsp_valid[k]}))
           note_error($sformatf("core %0d: unknown ready or valid", k));
 
+        // Check every ready low after a configuration packet while earlier commits still write
+        if (cycle >= hold_from[k] && cycle <= hold_until[k]) begin
+          hold_checks++;
+          if (req_ready[k] !== '0 || cmt_ready[k] !== 1'b0)
+            note_error($sformatf("core %0d: req_ready %b cmt_ready %b after a configuration packet, before the commits accepted ahead of it can have written (cycle %0d)",
+                                 k, req_ready[k], cmt_ready[k], hold_until[k] + HOLD_MARGIN));
+        end
+
         // Note when the last CTU start was applied, which a ready after its transfer shows
         if (start_open[k] < 0.0 && cycle >= start_cycle[k] + 2 && req_ready[k] !== '0)
           start_open[k] = $realtime;
@@ -798,6 +848,12 @@ module kitwe_mvx_tb;
             progress = 1'b1;
             if (lane_word[k][l][REQ_CONFIG]) begin
               ordered = 1'b1;
+
+              // Open a ready hold from the second cycle after the packet to the earliest end of the commit writes
+              if (cycle > hold_until[k])
+                hold_from[k] = cycle + 2;
+              if (commit_done_after[k] - HOLD_MARGIN > hold_until[k])
+                hold_until[k] = commit_done_after[k] - HOLD_MARGIN;
               quiet_after[k] = (cycle + 64 > quiet_after[k]) ? cycle + 64 : quiet_after[k];
               if (lane_word[k][l][CFG_TYPE +: 4] == CFG_PICTURE) begin
                 picture_width[k] = int'(lane_word[k][l][15:0]);
@@ -840,6 +896,10 @@ module kitwe_mvx_tb;
           units = (1 << commit_word[k][REC_CU_W +: 3]) * (1 << commit_word[k][REC_CU_H +: 3]);
           units = units / 4 + 32 + (commit_word[k][CMT_END_OF_CTU] ? 96 : 0);
           quiet_after[k] = (cycle + units > quiet_after[k]) ? cycle + units : quiet_after[k];
+
+          // Add one cycle a quad, since commits write in order and none starts before its transfer
+          commit_done_after[k] = ((cycle > commit_done_after[k]) ? cycle : commit_done_after[k])
+                                 + commit_quads(k, commit_word[k]);
           if (commit_word[k][CMT_END_OF_CTU]) begin
             mark_handoff(k);
             watch_commit(k);
@@ -1477,6 +1537,10 @@ module kitwe_mvx_tb;
     end
     $display("INFO cycles per list with wavefront waits %.3f", total_raw / lanes_measured);
     $display("FIGURE cycles_per_list %.3f", total / lanes_measured);
+
+    // Hold the unstalled workload to the list rate
+    if (!stall && total / lanes_measured > LIST_CYCLES_LIMIT)
+      note_error($sformatf("%.3f cycles per list, above the limit of %.1f", total / lanes_measured, LIST_CYCLES_LIMIT));
   endtask
 
   task automatic report_latency();
@@ -1593,6 +1657,7 @@ module kitwe_mvx_tb;
       finished = 1'b1;
       total = errors + set_errors + noc_errors;
       $display("INFO NoC port: %0d read order checks, %0d reissued writes checked", fairness_checks, reissue_checks);
+      $display("INFO %0d cycles of ready hold checked after configuration packets", hold_checks);
       if (pass && total == 0 && core_rst_n && noc_rst_n) begin
         $display("INFO %0d candidate sets checked", request_total);
         $display("BENCH PASS");
