@@ -1728,8 +1728,7 @@ Not covered
 * The read bypass for a neighbor inside a CU already read is not built.
 * The write-buffer lock and the write-response slot tags of the NoC port
   are exercised by no run with a response held back while the other buffer
-  fills, so three mutants there survive. A fetch-queue count that cannot
-  reach five and two others are equivalent under the interface.
+  fills, so three mutants there survive.
 * These mutants of the last mutant check change no port in any sequence
   that the interface allows, so no test can catch them:
 

@@ -86,7 +86,8 @@ levels are recorded in ``part_signoff.rst`` and ``top_signoff.rst``, and
 their figures in ``signoff.csv``. The power grid trials on a copy of the routed top are
 recorded in `Top grid`_. Placement hold is a preview with ideal clocks. The
 functional runs (testbench, coverage and mutants) are recorded in
-`Function first`_, and the equivalence proofs in `Equivalence first`_.
+`Function first`_ and `Testbench survivors`_, and the equivalence proofs in
+`Equivalence first`_.
 
 .. _First synthesis: part_first_synthesis.rst
 .. _Top grid: top_grid.rst
@@ -103,6 +104,7 @@ functional runs (testbench, coverage and mutants) are recorded in
 .. _Partition route: part_route.rst
 .. _Clean checkout: clean_checkout.rst
 .. _Function first: function_first.rst
+.. _Testbench survivors: testbench_survivors.rst
 .. _Equivalence first: equiv_first.rst
 .. _Partition sign-off: part_signoff.rst
 .. _Top route: top_route.rst
