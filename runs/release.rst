@@ -74,13 +74,29 @@ of the die before the outline was redesigned (21 x 6 bumps, one at
 y = 286 um on a die 282.42 um tall), while the frozen configuration had the
 new die's. Commit ``26be2b1`` puts the output of ``scripts/bump_sites.py``
 in ``signoff/kitwe_mvx.bumps.toml`` and has both configurations include
-it. On the ECO top of the project's own build, whose final DEF is the same
-file as the clean run's, ``signoff run signoff/kitwe_mvx_eco.toml --only
-ir`` passed: VDD 1.73%, VSS 1.15%. The frozen top in a run of the same kind
-read 1.67% and 1.15%, where the whole clean run read 1.94% and 1.18%, so
-the ECO top's drop in a whole run is likely near 2.0%, under the 2.4%
-share. The whole sign-off of the ECO top with the mended configuration is
-below.
+it. In the same clone, moved on to that commit, ``signoff run
+signoff/kitwe_mvx_eco.toml --only power,ir,levels`` on the same database
+passed ``power`` (464.5 mW) and ``ir``: VDD 1.99%, VSS 1.18%, under the
+2.4% share (``levels`` stays open on the partition's goal).
+
+Sign-off runs after the clean run
+---------------------------------
+
+* ``signoff run signoff/kitwe_mvx_eco.toml -j 8 --record`` in the
+  project's own checkout at ``26be2b1`` (its ECO top's final DEF is the
+  same file as the clean run's) passed 28 groups, ``ir`` and ``drc``
+  included, and ended ``SIGNOFF FAIL`` only on ``levels``, because no run
+  of the ECO partition had been made in that checkout; ``goals`` stays
+  open on the ``tool:`` row. Its ``ir`` (1.73%) and ``power`` (114.7 mW)
+  leave out the partitions, whose own run it did not find, so the figures
+  above are those of the clean clone.
+* Commit ``b069fbc`` adds testbench checks for three surviving mutants
+  (``runs/testbench_survivors.rst``). Sign-off's design, bench, coverage,
+  gate-level and mutant groups were run on both frozen levels with it: all
+  pass, mutants 93.3% (control 95%) at the partition and 96.7% (control
+  80%) at the top, coverage unchanged. The clean run's function groups
+  used the testbench before that commit; the ECO levels' function groups
+  were not run again with it.
 
 Figures
 -------
@@ -94,7 +110,7 @@ Figure                             ``kitwe_part``  ``kitwe_mvx``   ``kitwe_part_
 Setup slack at SS, func            +11.8 ps        +11.6 ps        +7.4 ps             +12.3 ps
 Hold slack, worst corner           +8.0 ps         +7.4 ps         +9.0 ps             +7.8 ps
 Setup slack at SS, shift           +6,540 ps       +208 ps         +6,517 ps           +182 ps
-Static IR drop, worst rail         0.580%          1.94%           0.580%              see above
+Static IR drop, worst rail         0.580%          1.94%           0.580%              1.99%
 Mutants caught (all, control)      90%, 90%        93.3%, 80%      90%, 90%            93.3%, 80%
 Line and branch coverage           99.8%, 99.6%    99.7%, 99.2%    99.8%, 99.6%        99.7%, 99.2%
 Power at SS                        87.4 mW         464.3 mW        87.5 mW             464.5 mW

@@ -25,8 +25,8 @@ cycles against 10), and at the top the `levels` check that follows from
 it. The ECO top ended `SIGNOFF FAIL` on `ir` alone, because its
 configuration fed the grid at the bump sites of the die before the
 outline was redesigned; commit `26be2b1` gives both tops one bump list,
-and sign-off's `ir` on the same ECO top then passed (VDD 1.73%, VSS
-1.15%). Every project check of the frozen and ECO levels passed in that
+and sign-off's `ir` on the same ECO top then passed (VDD 1.99%, VSS
+1.18%). Every project check of the frozen and ECO levels passed in that
 run, and `make handoff` wrote the views of all four databases. No level
 gives `SIGNOFF PASS`, so `signoff run --release` was not run.
 
@@ -46,8 +46,8 @@ goals hold it.
 Figures come from the clean-checkout `make signoff` run that ended at
 commit `08d7776` (`runs/release.rst`; sign-off figures also in
 `runs/signoff.csv`), except the ECO top's IR drop, which comes from
-sign-off's `ir` alone on the same database with the configuration of
-`26be2b1`. Slack is at the slow corner (SS) for setup and the worst corner
+sign-off's `power` and `ir` groups on the same database, in the same
+clone, with the configuration of `26be2b1`. Slack is at the slow corner (SS) for setup and the worst corner
 for hold, with 5% derates and 10% on the typical-only SRAM views, so every
 figure that touches an SRAM is an estimate.
 
@@ -59,7 +59,7 @@ figure that touches an SRAM is an estimate.
 | Flat timing of both levels | no negative slack | func SS +10.0 ps, FF hold +7.5 ps, shift met | func SS +2.1 ps, FF hold +7.7 ps, shift met | met |
 | core_clk insertion | at most 650 ps, core-port registers at 620 to 650 ps | 642.8 ps; registers 625.0 to 642.6 ps | 646.2 ps; registers 625.4 to 645.8 ps | met |
 | Core-port and NoC port delays | 290 ps and 500 ps | in the constraints, met in sign-off | same | met |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.580% (worst rail); top 1.94% (VDD) and 1.18% (VSS) | partition 0.580%; top 1.73% (VDD) and 1.15% (VSS) in sign-off's `ir` alone | met |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.580% (worst rail); top 1.94% (VDD) and 1.18% (VSS) | partition 0.580%; top 1.99% (VDD) and 1.18% (VSS), sign-off's `power` and `ir` of `26be2b1` on the clean run's database | met |
 | SLVT share | at most 32% of cells per level | 13.60% and 25.77% | 13.19% and 25.43% | met |
 | Partition utilization | 63%, check band 61% to 71% | 66.7% | 67.1% | met |
 | Outline | aspect 1.9 to 2.1, channels at most 12 um | 1.95, 11.664 um | unchanged (`make check-eco-frozen`, sign-off `frozen`) | met |
@@ -68,7 +68,7 @@ figure that touches an SRAM is an estimate.
 | Line handoff | at most 10 cycles | 10 cycles at `u_part{k+1}/ls_data` (`make check-line-handoff`); sign-off's bench prints no figure | RTL unchanged | met by the project's check, open in sign-off (`tool:`) |
 | Router markers, DRC, LVS | none | 0 router markers; `drc`, `lvs` and `routing` pass at both levels | same at both ECO levels | met |
 | Testbench, coverage | every run, 90% of lines and branches | every run passes; 99.8% / 99.6% and 99.7% / 99.2% | same in the ECO runs | met |
-| Mutants | per the limits | partition 90% (control 90%), top 93.3% (control 80%) | same | met |
+| Mutants | per the limits | partition 93.3% (control 95%), top 96.7% (control 80%) with the testbench of `b069fbc` (sign-off's function groups alone); 90%/90% and 93.3%/80% in the clean run | RTL unchanged | met |
 | Equivalence | last netlist equal to the RTL | proved at both levels (sign-off `equiv`) | proved at both ECO levels | met |
 | Reset | no control output unknown after reset | every control output known (`make check-reset-x`) | same | met |
 | Banned cells | none after the update | n/a | 0 of 60,456 and 0 of 69,073 (`make check-eco-banned`) | met |
@@ -166,13 +166,12 @@ committed files.
 * The partition-edge stage mends the top's routing after the clock trim;
   the deeper fixes (obstructions from the floorplan on, or cut arrays
   inside the partition) were not tried (`runs/partition_edge.rst`).
-* Sign-off's mutant draws leave survivors, within the bars: at the
-  partition 3 of 30 (`push_end` in `kitwe_commit_engine.sv` line 87,
-  `col_record_index` in `kitwe_fetch_engine.sv` line 482, the credit sum in
-  `kitwe_lane.sv` line 585) and 2 of 20 in control logic (`kitwe_lane.sv`
-  line 543, `kitwe_part.sv` line 269); at the top 2 of 30
-  (`kitwe_fetch_engine.sv` line 267, `kitwe_ls_bank.sv` line 161) and 4 of
-  20 in control logic (`kitwe_fetch_engine.sv` lines 156 and 534,
-  `kitwe_commit_engine.sv` line 381, `kitwe_noc_core.sv` line 223). They
-  have no new tests yet in this release (clean-checkout run of
-  `runs/release.rst`).
+* Sign-off's mutant draws leave eight survivors within the bars: at the
+  partition 2 of 30 and 1 of 20 in control logic, at the top 1 of 30 and 4
+  of 20. Three earlier survivors are caught by the testbench checks of
+  `b069fbc`; the plan's "Not covered" list and `runs/testbench_survivors.rst`
+  give, for each one left, why it changes no port output that the
+  interface defines. The clean-checkout run used the testbench before
+  that commit; the new one was judged by sign-off's design, bench,
+  coverage, gate-level and mutant groups at both frozen levels, not by a
+  whole run.
