@@ -193,7 +193,7 @@ your bumps as its sources.
 
 The static drop is limited to 3% per rail in all, shared as 2.4% at the top
 and 0.6% in each partition. The top's sign-off run measures
-1.94% on VDD and 1.18% on VSS. The partition's sign-off run measures 0.580% on VSS and
+1.94% on VDD and 1.18% on VSS (1.99% and 1.18% after the ECO). The partition's sign-off run measures 0.580% on VSS and
 0.576% on VDD, with ideal supplies at its M6 strap pins. The SRAM power in
 both runs is a fixed figure per macro from the sign-off configuration, so
 both drops are estimates.
@@ -315,13 +315,13 @@ The ECO changes no RTL, so there is no patch in ``eco/``. The record is
 Open items
 ----------
 
-* No level gives ``SIGNOFF PASS``. Both partition runs are open only on the
-  line-handoff goal, which sign-off's port-level bench cannot measure; the
+* No level gives ``SIGNOFF PASS``. Every level's run is open on the
+  line-handoff goal, which sign-off's port-level bench cannot measure, and
+  the tops' runs on the ``levels`` check that follows from it; the
   project's ``make check-line-handoff`` measures 10 cycles against 10.
-* The top's routing was changed after the clean-checkout sign-off run, to
-  keep its wires clear of the partitions' supply shapes outside their
-  outline; its layout checks were run again, not the whole sign-off
-  (``runs/release.rst``).
+* In the clean-checkout run the ECO top failed ``ir`` on its stale bump
+  list. With the list mended its ``ir`` passes (VDD 1.99%, VSS 1.18%), but
+  no second clean-checkout run was made (``runs/release.rst``).
 * The line-store banks are turned by 90 degrees, which a FinFET SRAM of this
   kit could not be. A real memory in their place needs a new band floorplan.
 * A row-0 end run whose last CU is 128x128 was not measured as one case of
