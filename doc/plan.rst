@@ -1008,18 +1008,17 @@ about 2, and the floorplan check accepts 1.9 to 2.1).
 Three outlines were judged at placement and global route before this one
 was chosen (run "Outline twice as wide as tall"):
 
-================================  ==================  ============================================
-Band                              Global route        Setup after the route (flow, SS)
-================================  ==================  ============================================
-Upright banks, 130 um (aspect     passes              -0.8 ps at sign-off, aspect 1.66 (before)
-1.66)
-Upright banks, 107 um             passes              -260 ps on partition to NoC-queue paths,
-                                                      whose buses cross the upright banks slowly
-Upright banks, 107 um, queues     fails (3,335
-held by their partitions          tracks of overflow)
-Flat banks, 107 um                passes              -49 ps on the core-port outputs only, with
-                                                      0 router markers
-================================  ==================  ============================================
+======================================================  ========================  ============================================
+Band                                                    Global route              Setup after the route (flow, SS)
+======================================================  ========================  ============================================
+Upright banks, 130 um (aspect 1.66)                     passes                    -0.8 ps at sign-off, aspect 1.66 (before)
+Upright banks, 107 um                                   passes                    -260 ps on partition to NoC-queue paths,
+                                                                                  whose buses cross the upright banks slowly
+Upright banks, 107 um, queues held by their partitions  fails (3,335 tracks of
+                                                        overflow)
+Flat banks, 107 um                                      passes                    -49 ps on the core-port outputs only, with
+                                                                                  0 router markers
+======================================================  ========================  ============================================
 
 The top reads two changed views. The partition's LEF is written with every
 layer that it uses closed, and the obstructions of M3 and M5 are then
