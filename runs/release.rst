@@ -95,8 +95,9 @@ Sign-off runs after the clean run
   gate-level and mutant groups were run on both frozen levels with it: all
   pass, mutants 93.3% (control 95%) at the partition and 96.7% (control
   80%) at the top, coverage unchanged. The clean run's function groups
-  used the testbench before that commit; the ECO levels' function groups
-  were not run again with it.
+  used the testbench before that commit. The same groups passed on both
+  ECO levels with it too (same mutant figures). No whole sign-off run was
+  made with the new testbench.
 
 Figures
 -------

@@ -28,7 +28,10 @@ outline was redesigned; commit `26be2b1` gives both tops one bump list,
 and sign-off's `ir` on the same ECO top then passed (VDD 1.99%, VSS
 1.18%). Every project check of the frozen and ECO levels passed in that
 run, and `make handoff` wrote the views of all four databases. No level
-gives `SIGNOFF PASS`, so `signoff run --release` was not run.
+gives `SIGNOFF PASS`, so `signoff run --release` was not run. The
+testbench gained checks after that run (commit `b069fbc`); sign-off's
+design, bench, coverage, gate-level and mutant groups passed with it at
+all four levels, but no whole run was made with it.
 
 ## Outline
 
@@ -173,5 +176,5 @@ committed files.
   give, for each one left, why it changes no port output that the
   interface defines. The clean-checkout run used the testbench before
   that commit; the new one was judged by sign-off's design, bench,
-  coverage, gate-level and mutant groups at both frozen levels, not by a
+  coverage, gate-level and mutant groups at all four levels, not by a
   whole run.
