@@ -76,13 +76,7 @@ foreach part $parts {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + ($north ? -$trim_offset : $trim_offset)}]
   set next [$driver findITerm A]
-  set stage_sizes {}
-  foreach size $sizes {
-    foreach flavor {_R _L _SL} {
-      set name [regsub {_R$} $size $flavor]
-      if {[[ord::get_db] findMaster $name] ne "NULL"} { lappend stage_sizes $name }
-    }
-  }
+  set stage_sizes [threshold_twins $sizes]
   set stage_count 0
   while {[clock_arrival_at $part/core_clk] < $aim - $trim_least && $stage_count < 8} {
     set buffer [insert_clock_buffer [$next getNet] [list $next] $delay_buffer clkbuf_eco_${part}_$stage_count $x $y]
@@ -98,18 +92,13 @@ foreach part $parts {
 # The core_clk scan inputs are aimed 60 ps tighter for the repair only, as in the frozen trim, because flat timing counts them from a later mean.
 remove_fillers
 global_route -start_incremental
-place_changes $changed
-unroute_changes [lsort -unique [concat $changed [moved_since $frozen_places]]]
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-detailed_route -output_drc $report_dir/route_drc.rpt -top_routing_layer $max_layer
+route_changes $changed $frozen_places $report_dir/route_drc.rpt -congestion_report_file $report_dir/congestion.rpt
 
 # Choose each early branch's pin buffer on the routed and extracted branch
 # Removing a whole stage moves a branch by 15 to 20 ps, and the core-port registers spread over about 21 ps of the
 # 30 ps window, so the pin's buffer takes the rest: the threshold and size of its own, one size below and one above,
 # whichever brings the pin closest to its aim. A change of threshold keeps the cell's outline and pins, and so its wires.
-extract_parasitics -ext_model_file $update_dir/rcx_patterns.rules
-write_spef $build_dir/clock_routed.spef
-read_spef $build_dir/clock_routed.spef
+extract_with_rules $update_dir/rcx_patterns.rules $build_dir/clock_routed.spef
 set resized {}
 dict for {part facts} $pin_drivers {
   lassign $facts driver aim
@@ -117,13 +106,7 @@ dict for {part facts} $pin_drivers {
   if {![regexp {^BUFx(\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> drive flavor]} { error "eco clock: pin buffer $master of $part is no BUFx cell" }
   set rank [lsearch -exact $sizes BUFx${drive}_ASAP7_75t_R]
   if {$rank < 0} { error "eco clock: pin buffer $master of $part is not among the trim sizes" }
-  set candidates {}
-  foreach size [lrange $sizes [expr {max(0, $rank - 1)}] [expr {$rank + 1}]] {
-    foreach twin {_R _L _SL} {
-      set name [regsub {_R$} $size $twin]
-      if {[[ord::get_db] findMaster $name] ne "NULL"} { lappend candidates $name }
-    }
-  }
+  set candidates [threshold_twins [lrange $sizes [expr {max(0, $rank - 1)}] [expr {$rank + 1}]]]
   set before [clock_arrival_at $part/core_clk]
   set offset [size_to_aim $driver [list $part/core_clk] $aim $candidates]
   set chosen [[$driver getMaster] getName]
@@ -133,16 +116,16 @@ dict for {part facts} $pin_drivers {
 if {[llength $resized] > 0} {
   set before_sizing [placement_snapshot]
   global_route -start_incremental
-  place_changes $resized
-  unroute_changes [lsort -unique [concat $resized [moved_since $before_sizing]]]
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/route_drc_sized.rpt -top_routing_layer $max_layer
+  route_changes $resized $before_sizing $report_dir/route_drc_sized.rpt
 }
 set eco_setup_margin 5
 set scan_bits [lmap chain [lsearch -all [lrepeat 35 x] x] { format "scan_in\[%d\]" $chain }]
-set_input_delay {*}[at_mean_arrival core_clk] -max 110 [get_ports $scan_bits]
-run_hook eco_repair
-read_sdc $sdc_file
+proc repair_with_scan_aim {} {
+  set_input_delay {*}[at_mean_arrival core_clk] -max 110 [get_ports $::scan_bits]
+  run_hook eco_repair
+  read_sdc $::sdc_file
+}
+repair_with_scan_aim
 
 # Delay the clock of each top register that still misses setup, by a buffer of its own on its clock pin
 # The registers that the repair cannot close capture from a late leaf of the top's tree on an early one (in the
@@ -150,17 +133,9 @@ read_sdc $sdc_file
 # their own outgoing paths have far more slack than they miss by. The delay aims at the miss and the margin; a register
 # whose outgoing setup slack could not give that much keeps its clock. The hold repair that follows takes care of the
 # paths into the register, which the delay shortens.
-extract_parasitics -ext_model_file $update_dir/rcx_patterns.rules
-write_spef $build_dir/clock_repaired.spef
-read_spef $build_dir/clock_repaired.spef
+extract_with_rules $update_dir/rcx_patterns.rules $build_dir/clock_repaired.spef
 set skewed {}
-set skew_sizes {}
-foreach size {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
-  foreach flavor {_R _L _SL} {
-    set master [regsub {_R$} $size $flavor]
-    if {[[ord::get_db] findMaster $master] ne "NULL"} { lappend skew_sizes $master }
-  }
-}
+set skew_sizes [threshold_twins {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}]
 set misses [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -slack_max $eco_setup_margin -sort_by_slack]
 foreach path $misses {
   set endpoint [get_full_name [get_property $path endpoint]]
@@ -195,13 +170,8 @@ foreach path $misses {
 if {[llength $skewed] > 0} {
   set before_skew [placement_snapshot]
   global_route -start_incremental
-  place_changes $skewed
-  unroute_changes [lsort -unique [concat $skewed [moved_since $before_skew]]]
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/route_drc_skew.rpt -top_routing_layer $max_layer
-  set_input_delay {*}[at_mean_arrival core_clk] -max 110 [get_ports $scan_bits]
-  run_hook eco_repair
-  read_sdc $sdc_file
+  route_changes $skewed $before_skew $report_dir/route_drc_skew.rpt
+  repair_with_scan_aim
 }
 puts "eco clock: [llength $skewed] buffers delay the clocks of late capture registers"
 run_hook route_check

@@ -58,10 +58,7 @@ if {$design eq "kitwe_mvx"} {
   puts "eco: [llength $sized] port buffers sized up from BUFx2 to BUFx4"
   set swapped [concat $swapped $sized]
 }
-place_changes $swapped
-unroute_changes [lsort -unique [concat $swapped [moved_since $frozen_places]]]
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-detailed_route -output_drc $report_dir/route_drc.rpt -top_routing_layer $max_layer
+route_changes $swapped $frozen_places $report_dir/route_drc.rpt -congestion_report_file $report_dir/congestion.rpt
 time_with_rules $update_dir/rcx_patterns.rules $build_dir/swapped.spef swapped $report_dir {slow fast}
 
 # Repair setup, hold and slew on the kit update's extraction with allowed cells

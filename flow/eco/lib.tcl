@@ -161,6 +161,27 @@ proc place_changes {names} {
   check_placement
 }
 
+# Legalize the changed cells, route their nets and those of every cell moved since a snapshot, and route in detail
+# The caller starts the incremental global route before its edits.
+proc route_changes {names since drc_report args} {
+  place_changes $names
+  unroute_changes [lsort -unique [concat $names [moved_since $since]]]
+  global_route -end_incremental {*}$args
+  detailed_route -output_drc $drc_report -top_routing_layer $::max_layer
+}
+
+# Give the RVT, LVT and SLVT cells of the given RVT sizes that the database holds
+proc threshold_twins {sizes} {
+  set masters {}
+  foreach size $sizes {
+    foreach flavor {_R _L _SL} {
+      set name [regsub {_R$} $size $flavor]
+      if {[[ord::get_db] findMaster $name] ne "NULL"} { lappend masters $name }
+    }
+  }
+  return $masters
+}
+
 # Remove the wires of every net that joins a changed cell, so that the router draws them again
 proc unroute_changes {names} {
   set block [ord::get_db_block]
@@ -182,11 +203,16 @@ proc unroute_changes {names} {
   return [dict size $nets]
 }
 
-# Extract with the given rules and time every scene
-proc time_with_rules {rules spef stage report_dir scenes args} {
+# Extract with the given rules and read the result back
+proc extract_with_rules {rules spef args} {
   extract_parasitics -ext_model_file $rules {*}$args
   write_spef $spef
   read_spef $spef
+}
+
+# Extract with the given rules and time every scene
+proc time_with_rules {rules spef stage report_dir scenes args} {
+  extract_with_rules $rules $spef {*}$args
   report_stage $stage $report_dir
   report_scenes $stage $report_dir $scenes
 }
