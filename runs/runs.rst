@@ -68,11 +68,16 @@ ECO on build H               top        eco     -32.6, -59.4 ps    +131.6       
 Clean make signoff fc68382   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
 Clean make signoff fc68382   top        final   +11.6, 0           met          +7.4      n/a       2    7,651      `Release sign-off`_
 Layout sign-off 53023be      top        final   +11.6, 0           met          +7.4      n/a       0    7,651      `Release sign-off`_
+ECO repair, close_reachable  top        eco     -32.6, -62.7       n/a          +7.2      n/a       n/a  n/a        `Kit-update ECO`_
+ECO late branch BUFx12       top        eco     -10.8 (est.)       n/a          +7.2      n/a       n/a  n/a        `Kit-update ECO`_
 ECO, second clock stage      top        eco     +12.0, 0           +131.6       +7.7      n/a       0    n/a        `Kit-update ECO`_
 Clean make signoff 08d7776   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
 Clean make signoff 08d7776   top        final   +11.6, 0           met          +7.4      n/a       0    7,651      `Release sign-off`_
 Clean make signoff 08d7776   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_
 Clean make signoff 08d7776   ECO top    final   +12.3, 0           met          +7.8      n/a       0    7,789      `Release sign-off`_
+ECO top ir, bumps 26be2b1    ECO top    final   n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
+ECO top sign-off, checkout   ECO top    final   +12.3, 0           met          +7.8      n/a       0    7,789      `Release sign-off`_
+Survivor tests b069fbc       both       rtl     n/a                n/a          n/a       n/a       n/a  n/a        `Testbench survivors`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
@@ -81,6 +86,14 @@ global route on. DRC is the count of the router's markers after detailed
 routing, and in the sign-off rows (stage ``final``) the count of
 sign-off's DRC deck markers. Cell area is in um2, without SRAMs and partitions, and includes the
 scan flops and the buffers of repair.
+
+The two ECO trial rows repaired the ECO top again with ``close_reachable``
+off (with and without ``-all_gains``, both -32.6 ps), and swapped a
+``BUFx12`` onto the late clock branch with the routes left as they were
+(est.). Neither was kept. The ``ir`` row passed at 1.99% on VDD and 1.18%
+on VSS. The survivor row is sign-off's function groups with the new
+testbench checks: mutants 93.3% (control 95%) at the partition and 96.7%
+(control 80%) at the top.
 
 The clean-checkout rows come from ``bash .ci/run`` on a fresh clone of
 commit ``03e9e7e``, which passed all 16 of its checks. The rows after them
