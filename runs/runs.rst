@@ -68,7 +68,7 @@ ECO on build H               top        eco     -32.6, -59.4 ps    +131.6       
 Clean make signoff fc68382   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
 Clean make signoff fc68382   top        final   +11.6, 0           met          +7.4      n/a       2    7,651      `Release sign-off`_
 Layout sign-off 53023be      top        final   +11.6, 0           met          +7.4      n/a       0    7,651      `Release sign-off`_
-ECO repair, close_reachable  top        eco     -32.6, -62.7       n/a          +7.2      n/a       n/a  n/a        `Kit-update ECO`_
+ECO repair, close_reachable  top        eco     -32.6              n/a          +7.2      n/a       n/a  n/a        `Kit-update ECO`_
 ECO late branch BUFx12       top        eco     -10.8 (est.)       n/a          +7.2      n/a       n/a  n/a        `Kit-update ECO`_
 ECO, second clock stage      top        eco     +12.0, 0           +131.6       +7.7      n/a       0    n/a        `Kit-update ECO`_
 Clean make signoff 08d7776   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
