@@ -448,10 +448,12 @@ closing builds, and case 56 from the clean-checkout sign-off run. Where a case h
        the record to ``ls_data`` at 11 cycles by the RTL's count, while the
        grant stays at 8.
      - medium
-     - Not measured. The probed bench measures a row-0 run and a 128x128 last
-       CU apart (10 cycles each). The specification's interval, to the grant,
-       holds in this count.
-     - open
+     - Measured, and it does not arise. The probed bench's ``handoff`` case
+       ends row 0 with a 128x128 last CU in a picture one CTU wide, and with
+       128x128 and 128x64 last CUs of the above-right CTU at lag 2 in a
+       picture three CTUs wide: 10 cycles each, the end run taken three
+       cycles after the handshake, not four.
+     - ``make check-line-handoff``
    * - 49
      - The specification counts the handoff to the grant, which the old
        pipeline reached in 6 cycles, so the change serves the port-level

@@ -324,8 +324,6 @@ Open items
   no second clean-checkout run was made (``runs/release.rst``).
 * The line-store banks are turned by 90 degrees, which a FinFET SRAM of this
   kit could not be. A real memory in their place needs a new band floorplan.
-* A row-0 end run whose last CU is 128x128 was not measured as one case of
-  the line handoff.
 * The NoC port does not read ``bresp`` or ``rresp``: the NoC must answer
   every transfer, and an error response is taken as done.
 * Every timing and power figure rests on typical-only SRAM views and is an

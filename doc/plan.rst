@@ -672,11 +672,13 @@ so its count is the table's ``ls_data`` cycle plus one (see Verification
 plan). It measured 9 cycles for a 128x64 last CU at row 2, 10 for a row-0
 end run with a 128x64 last CU in a picture one CTU wide, and 10 for a
 128x128 last CU at row 2, whose run left the partition one cycle after
-cycle 2. A row-0 end run whose last CU is 128 wide at lag 2 in a wider
-picture, or whose last CU is 128x128, was not measured as one case. If
-such a run also left the partition one cycle late, the RTL would grant its
-first read 8 cycles after the handshake, within the specification's limit,
-and put its record on ``ls_data`` at 11, over the limit of the check.
+cycle 2. The row-0 end runs of 128-wide last CUs are measured in a case of
+their own (``handoff``, run only by this check): a 128x128 last CU in a
+picture one CTU wide, and 128x128 and 128x64 last CUs of the above-right
+CTU at lag 2 in a picture three CTUs wide. Each measured 10 cycles; in each
+the end run was taken at the partition three cycles after the handshake,
+not one cycle later as the 128x128 run of row 2 was, so the record did
+not reach ``ls_data`` at 11 as the RTL's count had allowed for.
 
 NoC port
 ~~~~~~~~
@@ -1692,6 +1694,7 @@ Figure                          Run                             Measured        
 ``cycles_per_list``             ``+test=stalls +seed=3``        5.958            none      reported
 ``candidate_latency_cycles``    ``+test=latency``               12               12        met
 ``line_handoff_cycles``         ``+test=latency``, probed       10               10        met
+``line_handoff_cycles``         ``+case=handoff``, probed       10               10        met
 ==============================  ==============================  ===============  ========  =======
 
 The handoff limit counts from the last bottom-line record committed to the
@@ -1700,9 +1703,12 @@ cycles after the handshake at the commit port, or 7 for an end run of CTU
 row 0. The testbench cannot see the grant, so ``make check-line-handoff``
 builds it with ``LINE_STORE_PROBE`` and counts from that handshake to the
 first record of the last CU on ``ls_data`` of the partition below, which
-adds the three cycles of the read. Its worst case is 10 cycles, for a row-0
-end run in a picture one CTU wide and for the end run of a 128x128 last CU,
-whose run left the partition one cycle late. The table's worst ``ls_data``
+adds the three cycles of the read. It runs the ``latency`` case and the
+``handoff`` case, whose row-0 end runs have last CUs 128 samples wide.
+Its worst case is 10 cycles, for a row-0 end run in a picture one CTU
+wide, for the end run of a 128x128 last CU at row 2, whose run left the
+partition one cycle late, and for the three row-0 end runs of the
+``handoff`` case. The table's worst ``ls_data``
 cycle is 9 because the table starts one cycle after the handshake.
 
 Scripts of the project check what the sign-off command does not measure: a
@@ -1714,8 +1720,6 @@ Not covered
 ~~~~~~~~~~~
 
 * The seven model scenarios above are not runs of the testbench.
-* A row-0 end run whose last CU is 128 wide at lag 2 in a picture wider
-  than one CTU, or 128x128, is not measured (see Line handoff).
 * The testbench's reset check on the NoC side allows one edge, and refusal
   at the first edge after ``noc_rst_n`` rises is checked only on the
   master's side, because the NoC model has nothing to present then.

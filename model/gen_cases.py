@@ -600,6 +600,74 @@ def case_latency(seed):
     return case
 
 
+# Row-0 end runs of the largest last CUs, for make check-line-handoff only (sign-off's bench does not run
+# this case). Each picture has two CTU rows: core 0 codes row 0 and ends the handoff CTU with a last CU
+# 128 samples wide, after an idle gap, while core 1 waits in CTU (1, 0) on that CTU's bottom line. The
+# three pictures are a 128x128 last CU in a picture one CTU wide, and 128x128 and 128x64 last CUs in
+# the above-right CTU of a picture three CTUs wide, at lag 2. Core 0 idles before each picture so that
+# the previous one has finished.
+def case_handoff(seed):
+    rng = random.Random(seed)
+    scale = scale_table((256, 512), (-256,))
+    case = Case("handoff", seed, memory_image(rng, [(0x04000, 12)]))
+    style = Style(requests=(1, 2), stop={32: 0.3, 16: 0.8, 8: 0.9, 4: 0.9, 2: 0.9, 1: 1.0})
+    pictures = [
+        (Picture(128, 256, 0, col_base=0x04000, out_base=0x30000, scale=scale), [(0, 0, 32, 32)]),
+        (Picture(384, 256, 1, col_base=0x04000, out_base=0x32000, scale=scale), [(0, 0, 32, 32)]),
+        (Picture(384, 256, 0, col_base=0x04000, out_base=0x34000, scale=scale),
+         [(0, 0, 32, 16), (0, 16, 32, 16)]),
+    ]
+    for number, (picture, last_cus) in enumerate(pictures):
+        if number > 0:
+            case.idle(0, 4000)
+        for core in (0, 1):
+            send_picture_config(case, core, picture)
+        column_handoff = min(1, picture.columns() - 1)
+
+        # Row 0 on core 0
+        for column in range(picture.columns()):
+            start_ctu(case, 0, picture, 0, column)
+
+            # Isolated requests, from which the bench takes each request's own latency
+            if number == 0:
+                case.idle(0, 400)
+                for count in range(6):
+                    x, y, w_log, h_log = random_shape(case.rng, 32, 32)
+                    case.request(0, request_word(x, y, w_log, h_log, count == 5, count % LANES, 0),
+                                 lane=count % LANES)
+                    case.idle(0, 60)
+            if column != column_handoff:
+                code_ctu(case, picture, 0, column, style)
+                continue
+            for cu_index, cu in enumerate(last_cus):
+                last = cu_index == len(last_cus) - 1
+                if last:
+                    case.idle(0, 600)
+                else:
+                    case.request(0, trial_request(case, picture, (32, 32), cu, style))
+                record, _ = cu_record(case, 0, picture, cu, style, kind="inter")
+                index = case.commit(0, commit_word(record, end_of_ctu=int(last), history=1))
+                if last:
+                    case.note(f"handoff commit: core 0 op {index} ends CTU (0, {column}) of a picture "
+                              f"{picture.columns()} CTUs wide, last CU {cu[2] * 4}x{cu[3] * 4}; "
+                              f"it releases core 1")
+                    case.idle(0, 200)
+
+        # Row 1 on core 1, waiting first on the handoff CTU's bottom line
+        for column in range(picture.columns()):
+            start_ctu(case, 1, picture, 1, column)
+            if column == 0:
+                if column_handoff == 0:
+                    index = case.request(1, request_word(0, 0, 5, 5, 0, 0, 0), lane=0)
+                    case.note(f"handoff wait: core 1 op {index} (lane 0) needs row 0 column 0")
+                else:
+                    index = case.request(1, request_word(24, 0, 3, 3, 0, 0, 0), lane=0)
+                    case.note(f"handoff wait: core 1 op {index} (lane 0) needs row 0 column 1 through "
+                              f"its above-right record")
+            code_ctu(case, picture, 1, column, style)
+    return case
+
+
 # Core 1 starts row 1 of an eight-column picture only after core 0 has ended row 0, so every line
 # fetch of row 1 reads a column whose runs have all been written, column 7 in the last line-store bank
 # included. Core 0 commits four 64x64 CUs per CTU back to back, so the fourth commit and the next
@@ -780,6 +848,7 @@ CASES = {
     "edges": case_edges,
     "order": case_order,
     "pictures": case_pictures,
+    "handoff": case_handoff,
 }
 
 

@@ -146,17 +146,25 @@ define handoff_run
 	echo $$? > $(1)/sim.code; grep -E "^(INFO line handoff|INFO   record|ERROR|FIGURE line_handoff|BENCH)" $(1)/sim.log
 endef
 
-check-line-handoff:
-	$(call handoff_run,$(CHECK_BUILD)/line_handoff,)
-	@limit="$(HANDOFF_LIMIT)"; log=$(CHECK_BUILD)/line_handoff/sim.log; \
+# Judge one run of the check; arguments: folder, what it ran
+define handoff_verdict
+	@limit="$(HANDOFF_LIMIT)"; log=$(1)/sim.log; \
 	figure=$$(awk '$$1 == "FIGURE" && $$2 == "line_handoff_cycles" {print $$3}' $$log); \
 	verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
 	if ! [[ "$$limit" =~ ^[0-9]+$$ ]]; then echo "check-line-handoff: FAILED, no goal for bench_line_handoff_cycles in the limits"; exit 1; fi; \
-	if [ "$$(cat $(CHECK_BUILD)/line_handoff/sim.code)" != 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
-	  echo "check-line-handoff: FAILED, the simulation did not pass (exit code $$(cat $(CHECK_BUILD)/line_handoff/sim.code), $${verdict:-no verdict})"; exit 1; fi; \
-	if ! [[ "$$figure" =~ ^[0-9]+$$ ]]; then echo "check-line-handoff: FAILED, no line_handoff_cycles figure in the log"; exit 1; fi; \
-	if [ "$$figure" -gt "$$limit" ]; then echo "check-line-handoff: FAILED, $$figure cycles against the limit of $$limit"; exit 1; fi; \
-	echo "check-line-handoff: passed, $$figure cycles against the limit of $$limit"
+	if [ "$$(cat $(1)/sim.code)" != 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+	  echo "check-line-handoff: FAILED, the simulation of $(2) did not pass (exit code $$(cat $(1)/sim.code), $${verdict:-no verdict})"; exit 1; fi; \
+	if ! [[ "$$figure" =~ ^[0-9]+$$ ]]; then echo "check-line-handoff: FAILED, no line_handoff_cycles figure in the log of $(2)"; exit 1; fi; \
+	if [ "$$figure" -gt "$$limit" ]; then echo "check-line-handoff: FAILED, $$figure cycles in $(2) against the limit of $$limit"; exit 1; fi; \
+	echo "check-line-handoff: $(2) passed, $$figure cycles against the limit of $$limit"
+endef
+
+# The latency case, and the handoff case's row-0 end runs of 128-wide last CUs, which sign-off's bench does not run
+check-line-handoff:
+	$(call handoff_run,$(CHECK_BUILD)/line_handoff,)
+	$(call handoff_run,$(CHECK_BUILD)/line_handoff_row0,+case=handoff)
+	$(call handoff_verdict,$(CHECK_BUILD)/line_handoff,the latency case)
+	$(call handoff_verdict,$(CHECK_BUILD)/line_handoff_row0,the handoff case)
 
 # Show that the check fails when the record that it waits for never arrives
 check-line-handoff-bad:

@@ -150,10 +150,9 @@ committed files.
   sign-off at every level, because its bench sees only ports and the
   specification's interval ends inside the top (`tool:` rows in
   `signoff/pending`). `make check-line-handoff` measures it at the
-  line-store port of the partition below: 10 cycles against 10. A row-0
-  end run whose last CU is 128x128 was not measured as one case, and by the
-  RTL's count it would reach `ls_data` at 11 cycles, its grant at 8 (design
-  review case 48).
+  line-store port of the partition below: 10 cycles against 10, also for
+  the row-0 end runs of 128-wide last CUs that its `handoff` case adds
+  (design review case 48).
 * The clean run's ECO top failed `ir` on a configuration fault, mended in
   `26be2b1`; after that commit the ECO top's `ir` was run alone and its
   whole sign-off once in the project's own checkout (`runs/release.rst`),
