@@ -352,9 +352,15 @@ closing builds, and case 56 from the clean-checkout sign-off run. Where a case h
        wire there passes the router but may overlap the obstruction of the
        kit's own view, which DRC cannot see without the bank's layout.
      - medium
-     - Not checked yet. A query of the top's M4 shapes inside the kit view's
-       obstruction is open work.
-     - none yet
+     - Holds. Against the kit's view the frozen top has 4,962 M4 shapes
+       over the obstruction off their own pins, on 2,155 nets: every pin's
+       VIA45 and its patch overhang the 24 nm pin, and 1,276 wires, vias
+       and patches run inside the strip, up to 0.216 um deep, 371 of them
+       across the view's VDD or VSS pins. 411 shapes stand 0.024 um from
+       the obstruction, under its 0.072 um spacing. The ECO top has 4,972
+       and 410. The mend is case 34's: upright banks. Listed in
+       ``signoff/pending``.
+     - ``make check-bank-m4``
    * - 36
      - The partitions sit 1.35 um (five rows) inside the die edge, not on it.
      - medium

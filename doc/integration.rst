@@ -324,6 +324,13 @@ Open items
   no second clean-checkout run was made (``runs/release.rst``).
 * The line-store banks are turned by 90 degrees, which a FinFET SRAM of this
   kit could not be. A real memory in their place needs a new band floorplan.
+* The top's M4 enters the banks' pin edge by up to 0.216 um, where the
+  router's copy of the bank view is cleared and the kit's own view is
+  obstructed. ``make check-bank-m4`` finds 4,962 shapes (4,972 after the
+  ECO) over the kit view's obstruction off their own pins, 371 of them
+  across its supply pins, and 411 (410) closer to it than its 0.072 um
+  spacing. A memory with real layout there would short and space-fail
+  against them.
 * The NoC port does not read ``bresp`` or ``rresp``: the NoC must answer
   every transfer, and an error response is taken as done.
 * Every timing and power figure rests on typical-only SRAM views and is an

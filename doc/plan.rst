@@ -996,7 +996,9 @@ about 2, and the floorplan check accepts 1.9 to 2.1).
   for a turned macro, and the top reads a copy of the bank LEF whose M4
   obstruction and supply stripes stand 0.3 um clear of the pin edge
   (``scripts/macro_lef.py --clear``). The bank has no layout of its own, so
-  the copy changes no shape in the GDS. Its M4 supply stripes run upright
+  the copy changes no shape in the GDS, but the top's M4 in that strip
+  overlaps the kit view's obstruction (``make check-bank-m4``, listed in
+  ``signoff/pending``). Its M4 supply stripes run upright
   once the bank is turned, so they are joined to the M6 straps by stacked
   cuts.
 * A 30 um zone at the west end of the band holds the NoC port, with both

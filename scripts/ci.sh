@@ -81,6 +81,10 @@ check line_handoff_rejects_bad_input make check-line-handoff-bad NUM="$threads"
 check kit_update_rejects_bad_input make check-kit-update-bad NUM="$threads"
 check pin_order_rejects_bad_input make check-pin-order-bad NUM="$threads"
 
+# Hold the top's M4 at the banks' pin edges to the kit's own bank view
+listed bank_m4 bank_m4 make check-bank-m4 NUM="$threads"
+check bank_m4_rejects_bad_input make check-bank-m4-bad NUM="$threads"
+
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

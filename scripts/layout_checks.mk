@@ -17,6 +17,7 @@ CHECK_PART_DEF ?= build/kitwe_part/final.def
 CHECK_PART_LEF ?= build/kitwe_part/kitwe_part.lef
 
 .PHONY: check-flat-timing check-flat-timing-bad check-insertion check-insertion-bad check-targets check-targets-bad
+.PHONY: check-bank-m4 check-bank-m4-bad
 
 # Run one flat session (mode, corner, checks judged, output folder, further settings) and leave its exit code in status
 # The timer's own log stays in the folder, and only the figures are shown.
@@ -78,3 +79,27 @@ check-targets-bad:
 	@$(PYTHON) scripts/check_targets.py --part-def $(CHECK_PART_DEF) --top-def $(CHECK_BUILD)/targets_bad/moved.def \
 	  --part-lef $(CHECK_PART_LEF) > $(CHECK_BUILD)/targets_bad/moved.log; status=$$?; cat $(CHECK_BUILD)/targets_bad/moved.log; \
 	  $(call expect_miss,check-targets-bad,north channel,$(CHECK_BUILD)/targets_bad/moved.log,a moved partition)
+
+# Top M4 shapes at the line-store banks' pin edge, judged against the kit's own bank view
+# The router saw build/kitwe_mvx/fakeram_256x128.lef, whose M4 obstruction leaves a strip clear along the pin edge.
+BANK_M4_DEF ?= $(CHECK_TOP_DEF)
+BANK_M4_COPY_LEF ?= build/kitwe_mvx/fakeram_256x128.lef
+bank_m4_query = $(PYTHON) scripts/bank_m4_query.py --kit-lef $(KIT_DIR)/lef/fakeram_256x128.lef \
+  --copy-lef $(BANK_M4_COPY_LEF) --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+check-bank-m4:
+	@mkdir -p $(CHECK_BUILD)/bank_m4
+	@set -o pipefail; $(bank_m4_query) --def $(BANK_M4_DEF) --listing $(CHECK_BUILD)/bank_m4/shapes.txt \
+	  | tee $(CHECK_BUILD)/bank_m4/query.log
+
+# Show that the query lists an M4 wire planted in a bank's strip and fails
+check-bank-m4-bad:
+	@mkdir -p $(CHECK_BUILD)/bank_m4_bad
+	@$(PYTHON) tests/cases/bank_m4/plant_wire.py $(BANK_M4_DEF) $(KIT_DIR)/lef/fakeram_256x128.lef \
+	  $(CHECK_BUILD)/bank_m4_bad/planted.def $(CHECK_BUILD)/bank_m4_bad/expected.txt
+	@$(bank_m4_query) --def $(CHECK_BUILD)/bank_m4_bad/planted.def --listing $(CHECK_BUILD)/bank_m4_bad/shapes.txt \
+	  > $(CHECK_BUILD)/bank_m4_bad/query.log; status=$$?; grep -E '^(  class|FAIL|PASS|ERROR)' $(CHECK_BUILD)/bank_m4_bad/query.log; \
+	  net=$$(sed -n 1p $(CHECK_BUILD)/bank_m4_bad/expected.txt); rect=$$(sed -n 2p $(CHECK_BUILD)/bank_m4_bad/expected.txt); \
+	  if [ $$status -eq 1 ] && awk -v net="$$net" '$$1 == "b" && $$4 == "wire" && $$5 == net' $(CHECK_BUILD)/bank_m4_bad/shapes.txt | grep -F "$$rect"; then \
+	    echo "check-bank-m4-bad: the query listed the planted wire of $$net as class b and failed, as it must"; \
+	  else echo "check-bank-m4-bad: the query did not list the planted wire of $$net at $$rect as class b (status $$status)"; exit 1; fi

@@ -24,6 +24,24 @@ step() {
   return 1
 }
 
+# Run one step whose miss may stand in the pending list under its key, and report a listed miss as open
+listed() {
+  local name=$1
+  local key=$2
+  shift 2
+  if ! grep -q "^$key " signoff/pending; then
+    step "$name" "$@"
+    return
+  fi
+  local start=$SECONDS
+  echo "signoff: $name started"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "$name passed in $((SECONDS - start)) s" | tee -a "$summary"
+  else
+    echo "$name open in $((SECONDS - start)) s, listed in signoff/pending as $key" | tee -a "$summary"
+  fi
+}
+
 # Build every level to GDS
 if ! step build make gds-part gds-top NUM="$threads"; then
   echo "signoff: the build failed, so nothing was signed off"
@@ -43,6 +61,7 @@ step targets make check-targets NUM="$threads"
 step scan_shift make check-scan NUM="$threads"
 step reset_x make check-reset-x NUM="$threads"
 step line_handoff make check-line-handoff NUM="$threads"
+listed bank_m4 bank_m4 make check-bank-m4 NUM="$threads"
 
 # Take the kit update by ECO on the frozen databases, then sign off and check both ECO levels
 if step eco_build make eco-part eco-top NUM="$threads"; then
@@ -51,6 +70,7 @@ if step eco_build make eco-part eco-top NUM="$threads"; then
   step eco_banned make check-eco-banned NUM="$threads"
   step eco_frozen make check-eco-frozen NUM="$threads"
   step eco_targets make check-eco-targets NUM="$threads"
+  listed eco_bank_m4 bank_m4 make check-eco-bank-m4 NUM="$threads"
 fi
 
 # Write the hand-off views of the frozen and ECO levels

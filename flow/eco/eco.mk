@@ -123,3 +123,8 @@ check-eco-targets: $(ECO_PART_DIR)/final.v $(ECO_TOP_DIR)/final.v $(ECO_PART_DIR
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) NUM=$(NUM) || failed=1; \
 	  done; \
 	  exit $$failed
+
+# The banks' pin edges of the ECO top, against the kit's own bank view
+.PHONY: check-eco-bank-m4
+check-eco-bank-m4: $(ECO_TOP_DIR)/final.v
+	@$(MAKE) --no-print-directory check-bank-m4 $(ECO_CHECK_SETTINGS) NUM=$(NUM)

@@ -102,6 +102,7 @@ the top's count is that of commit `53023be`, from `make cell-breakdown`).
 | `make equiv-part`, `make equiv-top` | equivalence of the final netlists with the RTL |
 | `make check-flat-timing`, `check-insertion`, `check-targets` | flat timing, insertion delay through both levels, SLVT, utilization, channels and aspect |
 | `make check-scan`, `make check-reset-x`, `make check-line-handoff` | scan shift through every chain, the four-state reset check, the line handoff at the line-store port |
+| `make check-bank-m4`, `check-eco-bank-m4` | the top's M4 at the banks' pin edges against the kit's own bank view |
 | `make check-eco-banned`, `check-eco-frozen`, `check-eco-targets` | the ECO's own targets |
 | `make pictures`, `make cell-breakdown` | layout, floorplan, congestion and IR pictures; cells by class |
 | `make cases`, `make model` | the testbench vectors from the reference model; the protocol models (outside CI, needs `rumur`) |
@@ -112,8 +113,10 @@ at both levels, builds both levels through detailed routing (failing on a
 router marker or negative slack that `signoff/pending` does not list), runs
 `signoff run --early` on each placed design, holds the placed designs to the
 floorplan and scan targets, runs the layout checks on the routed designs,
-proves the final netlists equal to the RTL, measures the line handoff, and
-shows each check of its own failing on a bad input. It prints one line per
+proves the final netlists equal to the RTL, measures the line handoff,
+compares the top's M4 at the banks with the kit's bank view, and shows
+each check of its own failing on a bad input. A check whose miss stands in
+`signoff/pending` under its key is reported and does not fail the run. It prints one line per
 check and a closing `N passed, N failed`.
 
 `make signoff` is the sign-off. Only a `SIGNOFF PASS` at every level with
@@ -160,9 +163,14 @@ committed files.
 * The line-store banks lie turned by 90 degrees, which a FinFET SRAM of this
   kit could not be (design review case 34). The memory views in use have no
   layout, so sign-off passes them.
-* The top M4 wires near the banks' pin edges were routed against a copy of
-  the bank view with 0.3 um of M4 cleared; no check compares them with the
-  kit's own view (design review case 35).
+* The top's M4 near the banks' pin edges was routed against a copy of the
+  bank view with 0.3 um of M4 cleared. Against the kit's own view, whose
+  M4 obstruction covers the whole bank, `make check-bank-m4` finds 4,962
+  shapes over the obstruction off their own pins (on 2,155 nets, 371 of
+  them across the view's VDD or VSS pins, up to 0.216 um deep) and 411 at
+  0.024 um from it, under its 0.072 um spacing; the ECO top has 4,972 and
+  410 (design review case 35, `signoff/pending`). The mend is the band
+  floorplan with upright banks.
 * The placed design has about 316,000 cells against the plan's 260,000;
   removing repeaters that the top's wires do not need was not tried.
 * The partition-edge stage mends the top's routing after the clock trim;
