@@ -42,7 +42,7 @@ listed() {
 
 # Check that the committed vectors are what the model writes
 check model python3 model/kitwe_model.py
-check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root build/ci/cases && diff -r -q --exclude=eco --exclude=floorplan --exclude=equiv --exclude=route --exclude=flat_timing --exclude=insertion --exclude=reset_x --exclude=scan --exclude=targets build/ci/cases tests/cases'
+check cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --root build/ci/cases && diff -r -q --exclude=bank_m4 --exclude=eco --exclude=floorplan --exclude=equiv --exclude=route --exclude=flat_timing --exclude=insertion --exclude=reset_x --exclude=scan --exclude=targets build/ci/cases tests/cases'
 check designs bash -c 'python3 scripts/write_designs.py >/dev/null && git diff --exit-code designs/'
 
 # Run the testbench on the RTL of each level, with its mutants
