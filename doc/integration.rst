@@ -319,9 +319,6 @@ Open items
   line-handoff goal, which sign-off's port-level bench cannot measure, and
   the tops' runs on the ``levels`` check that follows from it; the
   project's ``make check-line-handoff`` measures 10 cycles against 10.
-* In the clean-checkout run the ECO top failed ``ir`` on its stale bump
-  list. With the list mended its ``ir`` passes (VDD 1.99%, VSS 1.18%), but
-  no second clean-checkout run was made (``runs/release.rst``).
 * The line-store banks are turned by 90 degrees, which a FinFET SRAM of this
   kit could not be. A real memory in their place needs a new band floorplan.
 * The top's M4 enters the banks' pin edge by up to 0.216 um, where the

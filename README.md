@@ -14,24 +14,19 @@ motion and writes compressed motion. The design is implemented in ASAP7 at
 
 ## Release 1.0
 
-**Status: not signed off.** A clean checkout ran `make signoff` once; the
-run ended at commit `08d7776` (`runs/release.rst` says how the clone was
-moved to it before the ECO steps). The partition and the top end
-`SIGNOFF OPEN` (27 checks passed at each), and so does the ECO partition
-(28 passed): at every level the only open item is the line-handoff goal,
-which sign-off's bench cannot measure, since the interval ends inside the
-top (a `tool:` row; `make check-line-handoff` stands in and measures 10
-cycles against 10), and at the top the `levels` check that follows from
-it. The ECO top ended `SIGNOFF FAIL` on `ir` alone, because its
-configuration fed the grid at the bump sites of the die before the
-outline was redesigned; commit `26be2b1` gives both tops one bump list,
-and sign-off's `ir` on the same ECO top then passed (VDD 1.99%, VSS
-1.18%). Every project check of the frozen and ECO levels passed in that
-run, and `make handoff` wrote the views of all four databases. No level
-gives `SIGNOFF PASS`, so `signoff run --release` was not run. The
-testbench gained checks after that run (commit `b069fbc`); sign-off's
-design, bench, coverage, gate-level and mutant groups passed with it at
-all four levels, but no whole run was made with it.
+**Status: not signed off.** A clean checkout of commit `0ced660` ran
+`make signoff` (`runs/release.rst`). All four levels end `SIGNOFF OPEN`:
+the partition and the top with 27 checks passed, the ECO partition and the
+ECO top with 28. At every level the only open item is the line-handoff
+goal, which sign-off's bench cannot measure, since the interval ends
+inside the top (a `tool:` row; `make check-line-handoff` stands in and
+measures 10 cycles against 10), and at the tops the `levels` check that
+follows from it. Every project check of the frozen and ECO levels passed
+in that run, and `make handoff` wrote the views of all four databases. No
+level gives `SIGNOFF PASS`, so `signoff run --release` was not run. The
+bank pin-edge check (`make check-bank-m4`) came after that run; on its
+final DEFs it finds the top's M4 over the kit's bank view, a miss listed
+in `signoff/pending`.
 
 ## Outline
 
@@ -46,11 +41,9 @@ goals hold it.
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` run that ended at
-commit `08d7776` (`runs/release.rst`; sign-off figures also in
-`runs/signoff.csv`), except the ECO top's IR drop, which comes from
-sign-off's `power` and `ir` groups on the same database, in the same
-clone, with the configuration of `26be2b1`. Slack is at the slow corner (SS) for setup and the worst corner
+Figures come from the clean-checkout `make signoff` run of commit
+`0ced660` (`runs/release.rst`; sign-off figures also in
+`runs/signoff.csv`). Slack is at the slow corner (SS) for setup and the worst corner
 for hold, with 5% derates and 10% on the typical-only SRAM views, so every
 figure that touches an SRAM is an estimate.
 
@@ -62,7 +55,7 @@ figure that touches an SRAM is an estimate.
 | Flat timing of both levels | no negative slack | func SS +10.0 ps, FF hold +7.5 ps, shift met | func SS +2.1 ps, FF hold +7.7 ps, shift met | met |
 | core_clk insertion | at most 650 ps, core-port registers at 620 to 650 ps | 642.8 ps; registers 625.0 to 642.6 ps | 646.2 ps; registers 625.4 to 645.8 ps | met |
 | Core-port and NoC port delays | 290 ps and 500 ps | in the constraints, met in sign-off | same | met |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.580% (worst rail); top 1.94% (VDD) and 1.18% (VSS) | partition 0.580%; top 1.99% (VDD) and 1.18% (VSS), sign-off's `power` and `ir` of `26be2b1` on the clean run's database | met |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.580% (worst rail); top 1.94% (VDD) and 1.18% (VSS) | partition 0.580%; top 1.99% (VDD) and 1.18% (VSS) | met |
 | SLVT share | at most 32% of cells per level | 13.60% and 25.77% | 13.19% and 25.43% | met |
 | Partition utilization | 63%, check band 61% to 71% | 66.7% | 67.1% | met |
 | Outline | aspect 1.9 to 2.1, channels at most 12 um | 1.95, 11.664 um | unchanged (`make check-eco-frozen`, sign-off `frozen`) | met |
@@ -71,7 +64,7 @@ figure that touches an SRAM is an estimate.
 | Line handoff | at most 10 cycles | 10 cycles at `u_part{k+1}/ls_data` (`make check-line-handoff`); sign-off's bench prints no figure | RTL unchanged | met by the project's check, open in sign-off (`tool:`) |
 | Router markers, DRC, LVS | none | 0 router markers; `drc`, `lvs` and `routing` pass at both levels | same at both ECO levels | met |
 | Testbench, coverage | every run, 90% of lines and branches | every run passes; 99.8% / 99.6% and 99.7% / 99.2% | same in the ECO runs | met |
-| Mutants | per the limits | partition 93.3% (control 95%), top 96.7% (control 80%) with the testbench of `b069fbc` (sign-off's function groups alone); 90%/90% and 93.3%/80% in the clean run | RTL unchanged | met |
+| Mutants | per the limits | partition 93.3% (control 95%), top 96.7% (control 80%) | same at both ECO levels | met |
 | Equivalence | last netlist equal to the RTL | proved at both levels (sign-off `equiv`) | proved at both ECO levels | met |
 | Reset | no control output unknown after reset | every control output known (`make check-reset-x`) | same | met |
 | Banned cells | none after the update | n/a | 0 of 60,456 and 0 of 69,073 (`make check-eco-banned`) | met |
@@ -91,7 +84,7 @@ the top's count is that of commit `53023be`, from `make cell-breakdown`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as CI runs them (on a clean clone of `b069fbc`, 27 passed in 31 minutes on 5 threads; the aim is 30) |
+| `make ci` | the landing checks, as CI runs them (on a clean clone of `4f3a572`, 29 passed in 36 minutes on 5 threads; the aim is 30) |
 | `make signoff` | every level to GDS, the sign-off command at each level, the project's checks, the ECO levels, their sign-off and checks, and the hand-off views |
 | `make flow` | synthesis and placement of both levels, the partition through routing for its views |
 | `make route-part`, `make route-top` | clock tree, global and detailed routing of a level |
@@ -156,10 +149,6 @@ committed files.
   line-store port of the partition below: 10 cycles against 10, also for
   the row-0 end runs of 128-wide last CUs that its `handoff` case adds
   (design review case 48).
-* The clean run's ECO top failed `ir` on a configuration fault, mended in
-  `26be2b1`; after that commit the ECO top's `ir` was run alone and its
-  whole sign-off once in the project's own checkout (`runs/release.rst`),
-  not in a second clean-checkout `make signoff`.
 * The line-store banks lie turned by 90 degrees, which a FinFET SRAM of this
   kit could not be (design review case 34). The memory views in use have no
   layout, so sign-off passes them.
@@ -181,7 +170,4 @@ committed files.
   of 20. Three earlier survivors are caught by the testbench checks of
   `b069fbc`; the plan's "Not covered" list and `runs/testbench_survivors.rst`
   give, for each one left, why it changes no port output that the
-  interface defines. The clean-checkout run used the testbench before
-  that commit; the new one was judged by sign-off's design, bench,
-  coverage, gate-level and mutant groups at all four levels, not by a
-  whole run.
+  interface defines.
