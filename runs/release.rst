@@ -68,6 +68,39 @@ Nets with such shapes                            2,155   2,159
 Closer than the 0.072 um spacing to it           411     410
 ===============================================  ======  ======
 
+Line-handoff case
+-----------------
+
+Commit ``0ced660`` adds the ``handoff`` case to ``make check-line-handoff``
+for the row-0 end runs whose last CU is 128 samples wide, which had not
+been measured. The project's checkout ran it before the commit, and the
+run above ran it again:
+
+==========================================================  ==========  =========
+End run of CTU row 0                                        Picture     Cycles
+==========================================================  ==========  =========
+128x128 last CU                                             one CTU     10
+128x128 last CU of the above-right CTU, lag 2               three CTUs  10
+128x64 last CU of the above-right CTU, lag 2                three CTUs  10
+==========================================================  ==========  =========
+
+In each the end run was taken at the partition three cycles after the
+handshake. With ``+handoff_flip=5`` the case reports every record as never
+arrived and ends ``BENCH FAIL``.
+
+Landing runs
+------------
+
+CI on a clean clone of ``179a3c6`` failed one check of 29: its comparison
+of the vectors listed the new ``tests/cases/bank_m4`` folder, which the
+generator does not write::
+
+   Only in tests/cases: bank_m4
+
+``4f3a572`` added the folder to the comparison's exclusions and passed 29
+of 29; ``5851df7`` replaces the exclusion list with the generator's header
+in each case folder.
+
 The earlier clean-checkout run
 ------------------------------
 

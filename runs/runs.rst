@@ -78,6 +78,9 @@ Clean make signoff 08d7776   ECO top    final   +12.3, 0           met          
 ECO top ir, bumps 26be2b1    ECO top    final   n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
 ECO top sign-off, checkout   ECO top    final   +12.3, 0           met          +7.8      n/a       0    7,789      `Release sign-off`_
 Survivor tests b069fbc       both       rtl     n/a                n/a          n/a       n/a       n/a  n/a        `Testbench survivors`_
+Handoff case 0ced660         both       rtl     n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
+Bank M4 check 179a3c6        top        final   n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
+CI 179a3c6, cases failed     both       final   n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
 Clean make signoff 0ced660   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
 Clean make signoff 0ced660   top        final   +11.6, 0           met          +7.4      n/a       0    7,651      `Release sign-off`_
 Clean make signoff 0ced660   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_

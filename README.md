@@ -158,7 +158,7 @@ committed files.
   shapes over the obstruction off their own pins (on 2,155 nets, 371 of
   them across the view's VDD or VSS pins, up to 0.216 um deep) and 411 at
   0.024 um from it, under its 0.072 um spacing; the ECO top has 4,972 and
-  410 (design review case 35, `signoff/pending`). The mend is the band
+  410, on the final layouts of the `0ced660` run (design review case 35, `signoff/pending`). The mend is the band
   floorplan with upright banks.
 * The placed design has about 316,000 cells against the plan's 260,000;
   removing repeaters that the top's wires do not need was not tried.
