@@ -4,6 +4,8 @@ include tools/tools.mk
 
 export KIT_DIR
 PYTHON ?= python3
+# 1 keeps the repair's noise cures on the top's nets into and over hardened blocks, as the frozen layout was signed off; 0 turns them off (runs/top_noise_cures.rst)
+TOP_NOISE_CURES ?= 1
 PART_DIR = build/kitwe_part
 TOP_DIR = build/kitwe_mvx
 RTL_PACKAGES ?= rtl/kitwe_pkg.sv $(filter-out rtl/kitwe_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
@@ -151,10 +153,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call run_stage,$(@D),clock,$(PNR_RUN) flow/kitwe_mvx/clock.tcl)
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
-	$(call stamp,$(TOP_DIR)/cts.odb constraints/kitwe_mvx.func.sdc $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/balance.tcl flow/kitwe_mvx/global_route.tcl flow/kitwe_mvx/detailed_route.tcl,SS FF)
+	$(call stamp,$(TOP_DIR)/cts.odb constraints/kitwe_mvx.func.sdc $(FLOW_LIB) flow/kitwe_mvx/setup.tcl flow/kitwe_mvx/balance.tcl flow/kitwe_mvx/global_route.tcl flow/kitwe_mvx/detailed_route.tcl,SS FF$(if $(filter 0,$(TOP_NOISE_CURES)), noise_cures=0))
 
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
-	$(call run_stage,$(@D),global_route,$(PNR_RUN) flow/kitwe_mvx/global_route.tcl)
+	$(call run_stage,$(@D),global_route,TOP_NOISE_CURES=$(TOP_NOISE_CURES) $(PNR_RUN) flow/kitwe_mvx/global_route.tcl)
 	$(call run_stage,$(@D),detailed_route,$(PNR_RUN) flow/kitwe_mvx/detailed_route.tcl)
 
 # Measure the routed top's core_clk arrivals through both levels, then trim the partition branches to the core-port window

@@ -5,6 +5,7 @@ load_design {SS FF} $build_dir/cts.odb
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
+run_hook top_route
 
 # Route signals on M2 to M7, and the clock trunks on M5 to M7 as their estimates assume
 set_routing_layers -signal $min_layer-$max_layer -clock M5-$max_layer
