@@ -151,5 +151,9 @@ Not checked
 As placed, the design holds 317,531 cells without fill and decap (four
 partitions of 60,939 and the top's 73,779 less its four partition
 instances), against about 260,000 in the plan. The top's 30,471 repair
-buffers are the largest share above the logic. Removing repeaters that the
-wires do not need was not tried.
+buffers are the largest share above the logic. Most of them are the
+repair's noise cures on nets into and over hardened blocks; a later study
+with those cures off is in `Top noise cures`_ and is not in the signed-off
+layout. Removing the other repeaters was not tried.
+
+.. _Top noise cures: top_noise_cures.rst

@@ -85,6 +85,10 @@ Clean make signoff 0ced660   partition  final   +11.8, 0           n/a          
 Clean make signoff 0ced660   top        final   +11.6, 0           met          +7.4      n/a       0    7,651      `Release sign-off`_
 Clean make signoff 0ced660   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_
 Clean make signoff 0ced660   ECO top    final   +12.3, 0           met          +7.8      n/a       0    7,789      `Release sign-off`_
+Noise cures off, study       top        groute  +22.7, 0           +195.7       +5.9      n/a       n/a  6,879      `Top noise cures`_
+Noise cures off, study       top        route   +19.6, 0           +200.9       +6.7      n/a       0    6,879      `Top noise cures`_
+Noise cures off, study       top        final   +14.8, 0           met          +6.2      n/a       2    6,880      `Top noise cures`_
+Noise cures off, study       ECO top    eco     +6.1, 0            +160.1       +9.7      n/a       n/a  n/a        `Top noise cures`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
@@ -139,3 +143,4 @@ functional runs (testbench, coverage and mutants) are recorded in
 .. _North rows VSS strap: north_rows_vss.rst
 .. _Partition edge: partition_edge.rst
 .. _Release sign-off: release.rst
+.. _Top noise cures: top_noise_cures.rst

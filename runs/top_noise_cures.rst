@@ -1,0 +1,127 @@
+Top repeaters: noise cures at the global route
+==============================================
+
+A study of the top's repair buffers, the largest class of cells above the
+logic (`Closing both levels`_, cells by class: 30,471 of the top's 73,779
+routed cells). It was judged at the global route and carried through the
+detailed route, the clock trim, the final stage, the ECO and a whole
+sign-off of the top. The frozen flow is unchanged by it: ``TOP_NOISE_CURES``
+stays 1, and the design as signed off keeps the cures.
+
+.. _Closing both levels: closure.rst
+
+Runs
+----
+
+* Reference: the project's build of commit ``13af471``, whose final DEFs are
+  byte-identical to those of the clean ``make signoff`` of ``0ced660``
+  (`Release sign-off`_).
+* Study: the same commit with the top's global route run with the noise cures
+  off, the stages before it taken unchanged from the reference, 8 threads. In
+  the committed flow this is ``make NUM=8 TOP_NOISE_CURES=0``. The study
+  ran the same setting from a one-line change of the global-route script, at
+  the place where the switch's hook now runs; ``make NUM=8 TOP_NOISE_CURES=0
+  build/kitwe_mvx/final.gds`` on commit ``5dab5e4`` rebuilt both levels and
+  gave the study's final DEF of the top byte for byte.
+* ECO of the study: ``make NUM=4 eco-top`` on the study's frozen top and the
+  project's partition.
+
+.. _Release sign-off: release.rst
+
+Diagnosis
+---------
+
+The top's repair buffers come mostly from the first round of slew and load
+repair on the global routes. That round buffered 17,105 nets with 19,296
+buffers, and the second round 2,872 nets with 3,129 more. Its report gives the
+reason: 18,298 nets (2,864 in the second round) run into the partitions or
+over hardened blocks, and the repair cures them against noise from switching
+neighbours, while it found only one slew violation. No limit of the
+specification and no check of sign-off asks for these cures: sign-off reads
+slew, capacitance and fanout limits, and timing, and has no noise check.
+`tools/README.rst` gives the tool's own terms. With the cures off, the
+same round buffered one net with 5 buffers, for the one slew violation.
+
+Figures
+-------
+
+Core_clk slack at the slow corner from the flow's reports. The cells of the
+global route count every instance of the top as the flow's report does; the
+final counts leave out fill and decap cells and the four partition instances.
+
+================================  ==============  ==============
+Figure                            Reference       Study
+================================  ==============  ==============
+Buffers of the first repair       19,296          5
+Global route, repaired: cells     67,089          53,171
+Global route: setup, hold         +17.1, +7.3 ps  +22.7, +5.9 ps
+Detailed route: setup, hold       +17.6, +7.5 ps  +19.6, +6.7 ps
+Detailed route: router markers    0               0
+Clock trim: setup, hold           +10.0, +7.5 ps  +12.1, +6.7 ps
+Repair buffers, final             30,471          15,460
+Top cells, final                  73,775          58,578
+Design cells as placed            317,531         302,334
+Flat timing, func SS setup        +10.0 ps        +7.7 ps
+ECO top: setup, hold (flow)       +12.0, +7.7 ps  +6.1, +9.7 ps
+================================  ==============  ==============
+
+The design's count is four partitions of 60,939 and the top's own cells.
+
+Project checks on the study (``make NUM=4``): ``check-flat-timing`` passed
+(func and shift at SS and FF, worst setup +7.7 ps at func SS),
+``check-insertion`` passed (642.5 ps at most, the core-port registers of
+every partition within 620 to 650 ps), ``check-targets`` passed (top SLVT
+24.05%), ``check-route`` passed with no marker, and ``check-bank-m4`` found
+4,817 and 366 shapes against 4,962 and 411, the listed miss. On the ECO of
+the study (``make NUM=2``), ``check-eco-targets`` (flat timing of the ECO
+levels included), ``check-eco-banned`` and ``check-eco-frozen`` passed.
+
+Sign-off of the study top
+-------------------------
+
+``signoff run signoff/kitwe_mvx.toml -j 8`` on the study's top, in a folder
+of its own holding the study's top and the project's partition, with no run
+of the partition in it. It took 3,180 s and ended ``SIGNOFF FAIL``: 26
+passed, failed ``drc``, ``levels`` and ``record``, ``goals`` open.
+
+* Passed, among others: ``slack`` (setup +14.8 ps, hold +6.2 ps, against
+  +11.6 and +7.4 ps of the frozen top), ``electrical``, ``parasitics``,
+  ``ir``, ``routing``, ``lvs``, ``clocks``, ``corners``, ``equiv``,
+  ``gatesim`` and ``mutants``.
+* ``drc`` found two markers of one rule, where the frozen top's sign-off found none::
+
+     fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (371.05, 87.50) in kitwe_mvx, (371.05, 87.54) in kitwe_mvx
+
+  The deck ran on 325 of the die's 1,624 windows, so the rest of the die
+  was not judged by it.
+* ``levels`` failed because no run of the partition had judged its GDS in
+  that folder, as the study did not run one; the partition is unchanged.
+* ``record`` compares with ``runs/signoff.csv`` of the frozen top: cell area
+  6,879.9 against 7,650.9 um2 and wire length 957,280 against 980,020 um,
+  both from the changed layout, and power 114.65 against 464.26 mW. The
+  power figure is not a gain: the whole difference lies in the blocks' share
+  (447.91 against 98.35 mW), and it equals four times the partition's own
+  sign-off power of 87.39 mW, which the study's folder lacked. The internal,
+  switching and leakage power of the top's own cells differ by under 0.3 mW
+  each.
+* ``goals`` stays open on the line-handoff ``tool:`` row, as at every level.
+
+Outcome
+-------
+
+Turning the cures off takes 13,918 cells out of the top at the global
+route and 15,197 at the final stage, brings the design from 317,531 to
+302,334 cells, and keeps setup and hold met in the flow, in flat timing and
+in sign-off's ``slack``. The ECO keeps setup met with less in hand: +6.1 ps
+in the flow and +0.5 ps in flat timing at SS (``check-eco-targets``), against
++12.0 and +2.1 ps.
+
+It is not taken into the frozen layout in this run of work. The study top
+has two sign-off DRC markers that need a fix on the routed database first,
+and taking it needs the top and the ECO top signed off again in a clean
+``make signoff`` (about 2 h for the two tops alone), which would rewrite the
+release records. The switch stays at 1 so that the committed flow rebuilds
+the layout as signed off; ``TOP_NOISE_CURES=0`` rebuilds the study.
+
+The crosstalk noise that the cures address is not judged by sign-off or by
+any project check, with the cures or without them.

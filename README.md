@@ -160,8 +160,15 @@ committed files.
   0.024 um from it, under its 0.072 um spacing; the ECO top has 4,972 and
   410, on the final layouts of the `0ced660` run (design review case 35, `signoff/pending`). The mend is the band
   floorplan with upright banks.
-* The placed design has about 316,000 cells against the plan's 260,000;
-  removing repeaters that the top's wires do not need was not tried.
+* The placed design has about 316,000 cells against the plan's 260,000.
+  Most of the top's repair buffers are the repair's noise cures on nets into
+  and over hardened blocks, which no limit asks for. A study with them off
+  (`make TOP_NOISE_CURES=0`, `runs/top_noise_cures.rst`) gave 302,334
+  cells, with setup and hold met in the flow, in flat timing and in the
+  top's sign-off `slack`, but two sign-off DRC markers on M5 at the top and
+  ECO setup +0.5 ps in flat timing; it is not in the signed-off layout,
+  since taking it needs both tops signed off again. The rest of the excess
+  was not studied.
 * The partition-edge stage mends the top's routing after the clock trim;
   the deeper fixes (obstructions from the floorplan on, or cut arrays
   inside the partition) were not tried (`runs/partition_edge.rst`).
