@@ -103,3 +103,17 @@ check-bank-m4-bad:
 	  if [ $$status -eq 1 ] && awk -v net="$$net" '$$1 == "b" && $$4 == "wire" && $$5 == net' $(CHECK_BUILD)/bank_m4_bad/shapes.txt | grep -F "$$rect"; then \
 	    echo "check-bank-m4-bad: the query listed the planted wire of $$net as class b and failed, as it must"; \
 	  else echo "check-bank-m4-bad: the query did not list the planted wire of $$net at $$rect as class b (status $$status)"; exit 1; fi
+
+# Probe the top's M5 wire ends near the partition-edge blockages (runs/top_noise_cures.rst); a listed miss, not in CI
+.PHONY: probe-edge-eol probe-edge-eol-bad
+EDGE_EOL_DEFS ?= build/kitwe_mvx/final.def build/eco/kitwe_mvx/final.def
+probe-edge-eol:
+	@failed=0; for def in $(EDGE_EOL_DEFS); do $(PYTHON) scripts/edge_eol_probe.py $$def || failed=1; done; exit $$failed
+
+# Show that the probe fails on a wire end 0.030 um from a blockage and passes one at 0.041 um
+probe-edge-eol-bad:
+	@$(PYTHON) scripts/edge_eol_probe.py tests/cases/edge_eol/near.def; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "probe-edge-eol-bad: the probe did not fail on a wire end 0.030 um from a blockage (status $$status)"; exit 1; fi
+	@$(PYTHON) scripts/edge_eol_probe.py tests/cases/edge_eol/clear.def || \
+	  { echo "probe-edge-eol-bad: the probe failed a wire end 0.041 um from a blockage"; exit 1; }
+	@echo "probe-edge-eol-bad: the probe failed the near end and passed the clear one, as it must"
