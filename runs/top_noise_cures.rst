@@ -22,7 +22,8 @@ Runs
   ran the same setting from a one-line change of the global-route script, at
   the place where the switch's hook now runs; ``make NUM=8 TOP_NOISE_CURES=0
   build/kitwe_mvx/final.gds`` on commit ``5dab5e4`` rebuilt both levels and
-  gave the study's final DEF of the top byte for byte.
+  gave the study's final DEF of the top byte for byte, and ``make NUM=8
+  TOP_NOISE_CURES=0 eco-top`` that of the ECO top.
 * ECO of the study: ``make NUM=4 eco-top`` on the study's frozen top and the
   project's partition.
 
@@ -92,8 +93,13 @@ passed, failed ``drc``, ``levels`` and ``record``, ``goals`` open.
 
      fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (371.05, 87.50) in kitwe_mvx, (371.05, 87.54) in kitwe_mvx
 
-  The deck ran on 325 of the die's 1,624 windows, so the rest of the die
-  was not judged by it.
+  Both lie between the end of one top M5 wire (from 87.564 um up at x
+  371.052 um) and a partition supply shape outside the partition's outline,
+  which the partition-edge stage keeps as a routing blockage (``LAYER M5 RECT
+  ( 371004 87480 ) ( 371124 87503 )`` in the final DEF): the wire's end
+  stands 0.038 um above it, under the 0.040 um of the rule. The deck ran on
+  325 of the die's 1,624 windows, so the rest of the die was not judged by
+  it.
 * ``levels`` failed because no run of the partition had judged its GDS in
   that folder, as the study did not run one; the partition is unchanged.
 * ``record`` compares with ``runs/signoff.csv`` of the frozen top: cell area
@@ -122,6 +128,38 @@ and taking it needs the top and the ECO top signed off again in a clean
 ``make signoff`` (about 2 h for the two tops alone), which would rewrite the
 release records. The switch stays at 1 so that the committed flow rebuilds
 the layout as signed off; ``TOP_NOISE_CURES=0`` rebuilds the study.
+
+Wire ends at the partition edge
+-------------------------------
+
+The two DRC markers of the study led to a probe of every top M5 wire end
+near the partition-edge blockages, ``make probe-edge-eol``
+(``scripts/edge_eol_probe.py``). It takes a wire's end to reach past its end
+point by the via's enclosure (0.023 um) where a via stands there, else by
+half the wire's width, and lists ends under 0.040 um from a blockage.
+``make probe-edge-eol-bad`` shows it failing an end 0.030 um from a
+blockage and passing one at 0.041 um.
+
+==========================  ============================================
+Final DEF                   Wire ends under 0.040 um
+==========================  ============================================
+Frozen top (``13af471``)    1: net ``_08020_`` (``u_part2/ls_wr_data[47]``),
+                            end at (78.588, 87.564) um, 0.038 um
+ECO top (``13af471``)       1: the same wire
+Study top                   2: the two sign-off markers' wire at x 371.052
+                            um, and one at x 89.388 um
+==========================  ============================================
+
+The frozen and ECO tops each hold one M5 wire end 0.038 um from a partition
+supply shape, the geometry of the study's two markers. Whether sign-off's
+deck counts it is not settled: the clean run of ``0ced660`` drew a window
+over that spot for the ECO top (window 216 holds the wire, its via and the
+partition's M5 strap from 1.597 to 87.503 um), and reported no marker
+there, while neither of the frozen top's windows reached it. The deck was
+not run by hand on it. The router keeps its side spacing to these blockages
+but not an end spacing at a via's end. It is listed in the README's open
+items; the mend, a top stage that moves such ends or widens the blockages by
+the end spacing, was not built in this run of work.
 
 The crosstalk noise that the cures address is not judged by sign-off or by
 any project check, with the cures or without them.

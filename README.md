@@ -169,6 +169,13 @@ committed files.
   ECO setup +0.5 ps in flat timing; it is not in the signed-off layout,
   since taking it needs both tops signed off again. The rest of the excess
   was not studied.
+* `make probe-edge-eol` lists one top M5 wire end 0.038 um from a
+  partition supply shape outside its outline (net `_08020_`, at 78.588,
+  87.564 um) in both the frozen and the ECO top, the geometry of the two
+  M5.S.2 markers (0.040 um) that sign-off found in the study above. The ECO
+  top's sign-off deck drew a window over that spot and reported no marker,
+  so whether it counts is not settled; the probe is not part of CI or
+  `make signoff` (`runs/top_noise_cures.rst`).
 * The partition-edge stage mends the top's routing after the clock trim;
   the deeper fixes (obstructions from the floorplan on, or cut arrays
   inside the partition) were not tried (`runs/partition_edge.rst`).
