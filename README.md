@@ -84,7 +84,7 @@ the top's count is that of commit `53023be`, from `make cell-breakdown`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as CI runs them (on a clean clone of `5851df7`, 29 passed in 25 minutes on 12 threads; the aim is 30) |
+| `make ci` | the landing checks, as CI runs them (on a clean clone of `ac8a500`, 29 passed in 25 minutes on 12 threads; the aim is 30) |
 | `make signoff` | every level to GDS, the sign-off command at each level, the project's checks, the ECO levels, their sign-off and checks, and the hand-off views |
 | `make flow` | synthesis and placement of both levels, the partition through routing for its views |
 | `make route-part`, `make route-top` | clock tree, global and detailed routing of a level |
