@@ -6,6 +6,10 @@ export KIT_DIR
 PYTHON ?= python3
 # 1 keeps the repair's noise cures on the top's nets into and over hardened blocks, as the frozen layout was signed off; 0 turns them off (runs/top_noise_cures.rst)
 TOP_NOISE_CURES ?= 1
+# Refuse any other value here, since a stage whose stamp is unchanged would never reach the hook that checks it
+ifeq ($(filter 0 1,$(TOP_NOISE_CURES)),)
+$(error TOP_NOISE_CURES must be 0 or 1, not '$(TOP_NOISE_CURES)')
+endif
 PART_DIR = build/kitwe_part
 TOP_DIR = build/kitwe_mvx
 RTL_PACKAGES ?= rtl/kitwe_pkg.sv $(filter-out rtl/kitwe_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))

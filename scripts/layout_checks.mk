@@ -104,7 +104,7 @@ check-bank-m4-bad:
 	    echo "check-bank-m4-bad: the query listed the planted wire of $$net as class b and failed, as it must"; \
 	  else echo "check-bank-m4-bad: the query did not list the planted wire of $$net at $$rect as class b (status $$status)"; exit 1; fi
 
-# Probe the top's M5 wire ends near the partition-edge blockages (runs/top_noise_cures.rst); a listed miss, not in CI
+# Probe the top's M5 wire ends near the partition-edge blockages (runs/top_noise_cures.rst); its finding is open in the README, and the probe is not in CI
 .PHONY: probe-edge-eol probe-edge-eol-bad
 EDGE_EOL_DEFS ?= build/kitwe_mvx/final.def build/eco/kitwe_mvx/final.def
 probe-edge-eol:
