@@ -101,6 +101,13 @@ generator does not write::
 of 29; ``5851df7`` replaces the exclusion list with the generator's header
 in each case folder.
 
+After the release records, sign-off 1.6d was run again on the partition
+(``--only design,bench,goals``, commit ``13af471``) to try the line-handoff
+``tool:`` row once more. The bench passed its 15 items and still printed no
+``line_handoff_cycles``, only ``bench_line_handoff_port_cycles`` 83, so the
+row stands. CI on clean clones of ``5dab5e4`` (30 min, 6 threads) and
+``ac8a500`` (25 min, 12 threads) passed 29 of 29.
+
 The earlier clean-checkout run
 ------------------------------
 

@@ -89,6 +89,8 @@ Noise cures off, study       top        groute  +22.7, 0           +195.7       
 Noise cures off, study       top        route   +19.6, 0           +200.9       +6.7      n/a       0    6,879      `Top noise cures`_
 Noise cures off, study       top        final   +14.8, 0           met          +6.2      n/a       2    6,880      `Top noise cures`_
 Noise cures off, study       ECO top    eco     +6.1, 0            +160.1       +9.7      n/a       n/a  n/a        `Top noise cures`_
+Edge probe 13af471           top        final   n/a                n/a          n/a       n/a       n/a  n/a        `Top noise cures`_
+Handoff row retry 13af471    partition  rtl     n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density

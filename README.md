@@ -27,6 +27,9 @@ level gives `SIGNOFF PASS`, so `signoff run --release` was not run. The
 bank pin-edge check (`make check-bank-m4`) came after that run; on its
 final DEFs it finds the top's M4 over the kit's bank view, a miss listed
 in `signoff/pending`.
+Later work studied the top's repair buffers without changing the
+signed-off layout (`runs/top_noise_cures.rst`), and its edge probe lists
+one top M5 wire end that may break an end-spacing rule (see What is open).
 
 ## Outline
 
@@ -62,7 +65,7 @@ figure that touches an SRAM is an estimate.
 | Candidate throughput | one list per lane every 4 cycles | 3.905 cycles per list | RTL unchanged | met |
 | Request to candidate set | at most 12 cycles | 12 cycles | RTL unchanged | met |
 | Line handoff | at most 10 cycles | 10 cycles at `u_part{k+1}/ls_data` (`make check-line-handoff`); sign-off's bench prints no figure | RTL unchanged | met by the project's check, open in sign-off (`tool:`) |
-| Router markers, DRC, LVS | none | 0 router markers; `drc`, `lvs` and `routing` pass at both levels | same at both ECO levels | met |
+| Router markers, DRC, LVS | none | 0 router markers; `drc`, `lvs` and `routing` pass at both levels; `make probe-edge-eol` (commit `13af471` build, whose DEFs equal the run's) lists one M5 wire end at 0.038 um, unsettled | same at both ECO levels | met in sign-off; probe finding open |
 | Testbench, coverage | every run, 90% of lines and branches | every run passes; 99.8% / 99.6% and 99.7% / 99.2% | same in the ECO runs | met |
 | Mutants | per the limits | partition 93.3% (control 95%), top 96.7% (control 80%) | same at both ECO levels | met |
 | Equivalence | last netlist equal to the RTL | proved at both levels (sign-off `equiv`) | proved at both ECO levels | met |
