@@ -85,3 +85,29 @@ grid change, which the ECO may not make), or creating the obstructions at
 the top's floorplan, so that no routing stage places a wire near them in the
 first place. With the stage after the trim, the top's earlier reports
 (``route.summary``, ``trim.summary``) judge wires that the stage later moves.
+
+End margin
+----------
+
+The study with the repair's noise cures off (`Top noise cures`_) brought
+two sign-off markers of the same rule, M5.S.2, at a partition-edge
+blockage: a top M5 wire that ends in a via stood 0.038 um from the shape.
+The router keeps to an obstruction only its end-of-line spacing of 25 nm
+from the technology LEF, while the deck's end spacing on M5 is 40 nm; and
+the stage's search, which measures wires without their vias, missed such an
+end by 11 nm (the via's M5 enclosure past the wire's end). The frozen top
+held one end at 0.038 um as well (``make probe-edge-eol``); the release
+run's deck drew no window over it at the frozen top, and one without a
+marker at the ECO top.
+
+The stage now makes each obstruction 20 nm longer at both ends along its
+layer's routing direction, so that the router keeps a wire end at least
+45 nm from the shape; it routes again every net with a wire within 60 nm of
+a shape; and it lists the shapes themselves in
+``build/kitwe_mvx/edge_shapes``, against which ``make probe-edge-eol`` now
+measures. CI runs the probe on the frozen top, and ``make signoff`` on the
+frozen and the ECO top. ``make probe-edge-eol-bad`` shows it failing an end
+0.030 um from a listed shape and passing one 0.041 um from the shape and
+0.021 um from its longer blockage.
+
+.. _Top noise cures: top_noise_cures.rst

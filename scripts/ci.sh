@@ -70,6 +70,8 @@ check partition_route make route-part final-part NUM="$threads"
 check top_route make route-top final-top NUM="$threads"
 check route make check-route NUM="$threads"
 check route_rejects_bad_input make check-route-bad NUM="$threads"
+check edge_eol make probe-edge-eol EDGE_EOL_DEFS=build/kitwe_mvx/final.def
+check edge_eol_rejects_bad_input make probe-edge-eol-bad
 
 # Hold the placed designs to their constraints and floorplan
 check part_early signoff run signoff/kitwe_part.toml --early build/kitwe_part/placed.def -j "$threads" --out build/ci/part_early

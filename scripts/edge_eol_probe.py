@@ -7,8 +7,10 @@ router keeps its side spacing to them, and this probe looks for the ends of
 vertical wires on one layer (M5 by default) that stop short of a blockage by
 less than the layer's end spacing (M5.S.2, 0.040 um). A wire's end reaches
 past its end point by half its width (0.012 um), or by the via's enclosure
-(0.023 um) where a via stands there. Exit 0: none; 1: some, listed; 2: the
-DEF could not be read.
+(0.023 um) where a via stands there. The stage's obstructions reach past the
+shapes, so with --shapes the probe measures to the shapes that the stage lists
+(build/kitwe_mvx/edge_shapes) in place of the DEF's blockages. Exit 0: none;
+1: some, listed; 2: the DEF or the list could not be read.
 """
 import argparse
 import re
@@ -56,14 +58,31 @@ def read(path, layer):
     return units, sorted(blockages), segments, vias
 
 
+def read_shapes(path, layer):
+    shapes = set()
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 5:
+                raise ValueError("a line of the shape list without a layer and four numbers: %s" % line.strip())
+            if fields[0] == layer:
+                shapes.add(tuple(int(value) for value in fields[1:]))
+    return sorted(shapes)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M5")
     parser.add_argument("--spacing", type=float, default=0.040, help="end spacing in um")
+    parser.add_argument("--shapes", help="list of the shapes (layer and box in database units) in place of the DEF's blockages")
     arguments = parser.parse_args()
     try:
         units, blockages, segments, vias = read(arguments.def_file, arguments.layer)
+        if arguments.shapes:
+            blockages = read_shapes(arguments.shapes, arguments.layer)
     except (OSError, ValueError, IndexError, UnboundLocalError) as error:
         print("ERROR edge eol probe: unreadable input (%s)" % error)
         return 2
@@ -84,8 +103,9 @@ def main():
                 gap = by1 - (end + reach) if upward else (end - reach) - by2
                 if 0 <= gap < limit:
                     found.append((net, x1 / units, end / units, gap / units, (bx1, by1, bx2, by2)))
-    print("edge eol probe: %s, %d %s blockages, %d %s wire segments"
-          % (arguments.def_file, len(blockages), arguments.layer, len(segments), arguments.layer))
+    print("edge eol probe: %s, %d %s %s, %d %s wire segments"
+          % (arguments.def_file, len(blockages), arguments.layer,
+             "shapes of " + arguments.shapes if arguments.shapes else "blockages", len(segments), arguments.layer))
     for net, x, y, gap, box in found:
         print("FAIL %s end at (%.3f %.3f) stands %.3f um from the blockage %s, under %.3f um"
               % (net, x, y, gap, box, arguments.spacing))

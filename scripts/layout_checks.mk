@@ -104,16 +104,23 @@ check-bank-m4-bad:
 	    echo "check-bank-m4-bad: the query listed the planted wire of $$net as class b and failed, as it must"; \
 	  else echo "check-bank-m4-bad: the query did not list the planted wire of $$net at $$rect as class b (status $$status)"; exit 1; fi
 
-# Probe the top's M5 wire ends near the partition-edge blockages (runs/top_noise_cures.rst); its finding is open in the README, and the probe is not in CI
+# Probe the top's M5 wire ends near the partitions' supply shapes outside their outline (runs/top_noise_cures.rst)
+# CI runs it on the frozen top, and make signoff on the frozen and the ECO top.
+# The partition-edge stage lists the shapes, and the ECO keeps the frozen top's partitions and grid, so one list serves both tops.
 .PHONY: probe-edge-eol probe-edge-eol-bad
 EDGE_EOL_DEFS ?= build/kitwe_mvx/final.def build/eco/kitwe_mvx/final.def
+EDGE_EOL_SHAPES ?= build/kitwe_mvx/edge_shapes
 probe-edge-eol:
-	@failed=0; for def in $(EDGE_EOL_DEFS); do $(PYTHON) scripts/edge_eol_probe.py $$def || failed=1; done; exit $$failed
+	@failed=0; for def in $(EDGE_EOL_DEFS); do $(PYTHON) scripts/edge_eol_probe.py --shapes $(EDGE_EOL_SHAPES) $$def || failed=1; done; exit $$failed
 
-# Show that the probe fails on a wire end 0.030 um from a blockage and passes one at 0.041 um
+# Show that the probe fails on a wire end 0.030 um from a blockage or a listed shape and passes one at 0.041 um
 probe-edge-eol-bad:
 	@$(PYTHON) scripts/edge_eol_probe.py tests/cases/edge_eol/near.def; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "probe-edge-eol-bad: the probe did not fail on a wire end 0.030 um from a blockage (status $$status)"; exit 1; fi
 	@$(PYTHON) scripts/edge_eol_probe.py tests/cases/edge_eol/clear.def || \
 	  { echo "probe-edge-eol-bad: the probe failed a wire end 0.041 um from a blockage"; exit 1; }
-	@echo "probe-edge-eol-bad: the probe failed the near end and passed the clear one, as it must"
+	@$(PYTHON) scripts/edge_eol_probe.py --shapes tests/cases/edge_eol/shapes.txt tests/cases/edge_eol/near.def; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "probe-edge-eol-bad: the probe did not fail on a wire end 0.030 um from a listed shape (status $$status)"; exit 1; fi
+	@$(PYTHON) scripts/edge_eol_probe.py --shapes tests/cases/edge_eol/shapes.txt tests/cases/edge_eol/margin.def || \
+	  { echo "probe-edge-eol-bad: the probe failed a wire end 0.041 um from a listed shape, 0.021 um from its longer blockage"; exit 1; }
+	@echo "probe-edge-eol-bad: the probe failed the near end and passed the clear one, against the blockages and against the listed shapes, as it must"

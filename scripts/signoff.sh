@@ -55,6 +55,7 @@ step kitwe_mvx signoff run signoff/kitwe_mvx.toml -j "$threads" --record
 # Run the project's checks of what the command does not measure
 step floorplan make check-floorplan NUM="$threads"
 step route make check-route NUM="$threads"
+step edge_eol make probe-edge-eol EDGE_EOL_DEFS=build/kitwe_mvx/final.def
 step flat_timing make check-flat-timing NUM="$threads"
 step insertion make check-insertion NUM="$threads"
 step targets make check-targets NUM="$threads"
@@ -69,6 +70,7 @@ if step eco_build make eco-part eco-top NUM="$threads"; then
   step kitwe_mvx_eco signoff run signoff/kitwe_mvx_eco.toml -j "$threads" --record
   step eco_banned make check-eco-banned NUM="$threads"
   step eco_frozen make check-eco-frozen NUM="$threads"
+  step eco_edge_eol make probe-edge-eol EDGE_EOL_DEFS=build/eco/kitwe_mvx/final.def
   step eco_targets make check-eco-targets NUM="$threads"
   listed eco_bank_m4 bank_m4 make check-eco-bank-m4 NUM="$threads"
 fi
