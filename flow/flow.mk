@@ -4,8 +4,9 @@ include tools/tools.mk
 
 export KIT_DIR
 PYTHON ?= python3
-# 1 keeps the repair's noise cures on the top's nets into and over hardened blocks, as the frozen layout was signed off; 0 turns them off (runs/top_noise_cures.rst)
-TOP_NOISE_CURES ?= 1
+# 0 turns off the repair's noise cures on the top's nets into and over hardened blocks, which no limit asks for and which
+# gave most of the top's repair buffers; 1 keeps them, as the top of the 0ced660 release run was built (runs/top_noise_cures.rst)
+TOP_NOISE_CURES ?= 0
 # Refuse any other value here, since a stage whose stamp is unchanged would never reach the hook that checks it
 ifeq ($(filter 0 1,$(TOP_NOISE_CURES)),)
 $(error TOP_NOISE_CURES must be 0 or 1, not '$(TOP_NOISE_CURES)')
