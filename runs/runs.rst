@@ -91,6 +91,11 @@ Noise cures off, study       top        final   +14.8, 0           met          
 Noise cures off, study       ECO top    eco     +6.1, 0            +160.1       +9.7      n/a       n/a  n/a        `Top noise cures`_
 Edge probe 13af471           top        final   n/a                n/a          n/a       n/a       n/a  n/a        `Top noise cures`_
 Handoff row retry 13af471    partition  rtl     n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
+Edge margin, cures off       top        route   +19.6, 0           +200.9       +6.7      n/a       0    n/a        `Top noise cures`_
+Edge margin, cures off       top        final   +14.5, 0           met          +6.2      n/a       0    n/a        `Top noise cures`_
+Edge margin, cures off       ECO top    eco     +5.4, 0            +160.1       +9.7      n/a       n/a  n/a        `Top noise cures`_
+Edge margin, cures off       ECO top    final   +18.8, 0           met          +9.2      n/a       0    n/a        `Top noise cures`_
+Handoff row retry a8aae9a    partition  rtl     n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
@@ -99,6 +104,9 @@ global route on. DRC is the count of the router's markers after detailed
 routing, and in the sign-off rows (stage ``final``) the count of
 sign-off's DRC deck markers. Cell area is in um2, without SRAMs and partitions, and includes the
 scan flops and the buffers of repair.
+
+The edge-margin ``final`` rows come from ``signoff run --only
+drc,slack,routing`` on each top, not a whole sign-off.
 
 The two ECO trial rows repaired the ECO top again with ``close_reachable``
 off (with and without ``-all_gains``, both -32.6 ps), and swapped a

@@ -5,8 +5,9 @@ A study of the top's repair buffers, the largest class of cells above the
 logic (`Closing both levels`_, cells by class: 30,471 of the top's 73,779
 routed cells). It was judged at the global route and carried through the
 detailed route, the clock trim, the final stage, the ECO and a whole
-sign-off of the top. The frozen flow is unchanged by it: ``TOP_NOISE_CURES``
-stays 1, and the design as signed off keeps the cures.
+sign-off of the top. After a fix of the partition-edge stage (`Taken into
+the design`_ below), commit ``ad177e4`` made ``TOP_NOISE_CURES=0`` the
+flow's default; the release run of ``0ced660`` was built with the cures.
 
 .. _Closing both levels: closure.rst
 
@@ -122,12 +123,9 @@ in sign-off's ``slack``. The ECO keeps setup met with less in hand: +6.1 ps
 in the flow and +0.5 ps in flat timing at SS (``check-eco-targets``), against
 +12.0 and +2.1 ps.
 
-It is not taken into the frozen layout in this run of work. The study top
-has two sign-off DRC markers that need a fix on the routed database first,
-and taking it needs the top and the ECO top signed off again in a clean
-``make signoff`` (about 2 h for the two tops alone), which would rewrite the
-release records. The switch stays at 1 so that the committed flow rebuilds
-the layout as signed off; ``TOP_NOISE_CURES=0`` rebuilds the study.
+It was not taken into the frozen layout at first: the study top had two
+sign-off DRC markers that needed a fix first, and taking it needs the top
+and the ECO top signed off again in a clean ``make signoff``.
 
 Wire ends at the partition edge
 -------------------------------
@@ -157,9 +155,48 @@ over that spot for the ECO top (window 216 holds the wire, its via and the
 partition's M5 strap from 1.597 to 87.503 um), and reported no marker
 there, while neither of the frozen top's windows reached it. The deck was
 not run by hand on it. The router keeps its side spacing to these blockages
-but not an end spacing at a via's end. It is listed in the README's open
-items; the mend, a top stage that moves such ends or widens the blockages by
-the end spacing, was not built in this run of work.
+but not an end spacing at a via's end. The mend follows below.
 
 The crosstalk noise that the cures address is not judged by sign-off or by
 any project check, with the cures or without them.
+
+Taken into the design
+---------------------
+
+Commit ``eab933b`` makes each partition-edge obstruction 20 nm longer at
+both ends along its layer's routing direction, routes again every net with
+a wire within 60 nm of a shape, and measures the probe against the shapes
+themselves (`Partition edge`_, end margin). Commit ``ad177e4`` sets
+``TOP_NOISE_CURES ?= 0``.
+
+Build: a copy of the study's build folder, with ``make gds-top eco-top
+NUM=8 TOP_NOISE_CURES=0`` on ``eab933b``; only the partition-edge stage and
+the stages after it ran again, the ECO of both levels included.
+
+=======================================  ==================  ==================
+Figure                                   Study               With the margin
+=======================================  ==================  ==================
+Nets routed again by the edge stage      128                 183
+Router markers after the edge stage      0                   0
+``make probe-edge-eol``: top, ECO top    2, not run          0, 0
+``check-route``: setup, hold (route)     +19.6, +6.7 ps      +19.6, +6.7 ps
+``check-flat-timing`` func SS setup      +7.7 ps             +7.7 ps
+``check-flat-timing`` func FF hold       n/a                 +6.2 ps
+ECO top: setup, hold (flow)              +6.1, +9.7 ps       +5.4, +9.7 ps
+ECO flat timing, func SS setup           +0.5 ps             +1.9 ps
+=======================================  ==================  ==================
+
+``check-route``, ``check-flat-timing``, ``check-insertion`` (642.5 ps;
+646.1 ps on the ECO levels), ``check-targets`` (top SLVT 24.05%),
+``check-eco-banned`` (0 of 60,456 and 0 of 55,178), ``check-eco-frozen``
+and ``check-eco-targets`` passed (``NUM=3``).
+
+``signoff run ... --only drc,slack,routing -j 6`` on each top of that
+build, two runs side by side: both ``SIGNOFF PARTIAL`` with the three
+groups passed. ``drc`` found no marker on the same 325 windows as the
+study's run, which include the two former markers; ``slack`` read setup
++14.5 ps and hold +6.2 ps at the top, +18.8 and +9.2 ps at the ECO top.
+
+The clean ``make signoff`` of ``ad177e4`` is in `Release sign-off`_.
+
+.. _Partition edge: partition_edge.rst
