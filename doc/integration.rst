@@ -109,18 +109,18 @@ latency.
 The table gives the arrivals that ``make check-insertion`` measured through
 both levels at the slow corner, on the final netlists and parasitics of the
 clean-checkout ``make signoff`` run (``runs/release.rst``). The latest sink
-is a register of ``u_part1`` at 642.8 ps, against the cap of 650 ps. Every
-partition's core-port registers lie within 10 ps of their mean. With the
-5% late derate the latest arrival is 684.2 ps.
+is a register of ``u_part2`` at 642.5 ps, against the cap of 650 ps. Every
+partition's core-port registers lie within 10.1 ps of their mean. With the
+5% late derate the latest arrival is 683.9 ps.
 
 =====================  ====================  =========================  ==================
 Sinks                  ``core_clk`` pin      Core-port registers        All sinks, latest
 =====================  ====================  =========================  ==================
-``u_part0``            366.8 ps              625.0 to 641.4 ps          641.5 ps
-``u_part1``            369.2 ps              626.2 to 642.6 ps          642.8 ps
-``u_part2``            369.1 ps              626.2 to 642.5 ps          642.7 ps
-``u_part3``            362.2 ps              625.3 to 641.6 ps          641.8 ps
-Top registers                                                           606.4 ps
+``u_part0``            366.6 ps              624.9 to 641.2 ps          641.4 ps
+``u_part1``            368.7 ps              625.7 to 642.1 ps          642.2 ps
+``u_part2``            368.9 ps              626.0 to 642.4 ps          642.5 ps
+``u_part3``            361.9 ps              624.9 to 641.3 ps          641.4 ps
+Top registers                                                           603.7 ps
 =====================  ====================  =========================  ==================
 
 After the kit-update ECO the same measurement gives:
@@ -128,22 +128,23 @@ After the kit-update ECO the same measurement gives:
 =====================  ====================  =========================  ==================
 Sinks                  ``core_clk`` pin      Core-port registers        All sinks, latest
 =====================  ====================  =========================  ==================
-``u_part0``            360.4 ps              625.4 to 642.5 ps          642.9 ps
-``u_part1``            362.6 ps              627.3 to 644.4 ps          644.8 ps
-``u_part2``            362.8 ps              627.8 to 644.8 ps          645.3 ps
-``u_part3``            355.8 ps              628.8 to 645.8 ps          646.2 ps
-Top registers                                                           633.6 ps
+``u_part0``            362.5 ps              628.6 to 645.6 ps          646.1 ps
+``u_part1``            360.3 ps              625.1 to 642.1 ps          642.5 ps
+``u_part2``            360.5 ps              625.5 to 642.5 ps          642.9 ps
+``u_part3``            356.2 ps              624.1 to 641.1 ps          641.5 ps
+Top registers                                                           629.9 ps
 =====================  ====================  =========================  ==================
 
-The top's own registers arrive between 538.7 and 606.4 ps in the frozen
-design (560.5 to 633.6 ps after the ECO), ahead of the partitions' mean of
-631.6 ps. The flow's clock-trim
+The top's own registers arrive between 540.6 and 603.7 ps in the frozen
+design (561.4 to 629.9 ps after the ECO), ahead of the partitions' mean of
+631.3 ps. The flow's clock-trim
 stage puts one buffer stage in front of each partition's ``core_clk`` pin
 after routing, because the routed tree reached the core-port registers at
-only 601.9 to 623.5 ps (flat measurement of the routed top before the
-trim, in the same build). The trim moved them later by 18.2 to 24.3 ps.
+only 601.5 to 623.1 ps (the trim stage's own measurement of the routed top
+before the trim, in the same build). The trim moved them later by 20.0 to
+25.3 ps.
 
-``make check-insertion`` measures the slow corner only, and 1,052 of the
+``make check-insertion`` measures the slow corner only, and 1,057 of the
 drivers it reads have no extracted parasitics. You must time the core ports
 against the cores' own clock latency at both the slow and the fast corner.
 Every timing figure on this page rests on typical-only SRAM views and is an
@@ -193,7 +194,7 @@ your bumps as its sources.
 
 The static drop is limited to 3% per rail in all, shared as 2.4% at the top
 and 0.6% in each partition. The top's sign-off run measures
-1.94% on VDD and 1.18% on VSS (1.99% and 1.18% after the ECO). The partition's sign-off run measures 0.580% on VSS and
+1.94% on VDD and 1.18% on VSS (1.95% and 1.18% after the ECO). The partition's sign-off run measures 0.580% on VSS and
 0.576% on VDD, with ideal supplies at its M6 strap pins. The SRAM power in
 both runs is a fixed figure per macro from the sign-off configuration, so
 both drops are estimates.
@@ -293,19 +294,14 @@ for you:
 
 * The outline, pins, pin order, SRAM placement and power grid are as frozen
   at both levels (``make check-eco-frozen``).
-* 15,719 banned instances in the partition and 9,070 in the top are
+* 15,719 banned instances in the partition and 8,817 in the top are
   swapped for allowed cells of the same function. No banned instance is
   left (``make check-eco-banned``).
-* 110 of the top's port buffers on core outputs are ``BUFx4`` instead of
-  ``BUFx2``.
 * Each partition's clock branch loses the frozen trim's delay stage, and
   its pin buffer is chosen again on the routed branch (``u_part0``
-  ``BUFx10``, ``u_part1`` and ``u_part2`` ``BUFx12``, ``u_part3`` ``BUFx2``
-  LVT), so the core-port registers are at 625.4 to 645.8 ps and the
-  insertion delay at most 646.2 ps (flat timing of the ECO levels).
-* Three of the top's scoreboard registers have a clock buffer of their own
-  that delays their clock by 18 to 41 ps (useful skew on paths from the
-  line-store banks).
+  ``BUFx8``, ``u_part1`` and ``u_part2`` ``BUFx12``, ``u_part3`` ``BUFx4``
+  LVT), so the core-port registers are at 624.1 to 645.6 ps and the
+  insertion delay at most 646.1 ps (flat timing of the ECO levels).
 * Timing views, SPEF and netlists of the ECO levels are those of
   ``build/handoff/eco/``. Their SPEF is extracted with the update's rules.
 
@@ -323,9 +319,9 @@ Open items
   kit could not be. A real memory in their place needs a new band floorplan.
 * The top's M4 enters the banks' pin edge by up to 0.216 um, where the
   router's copy of the bank view is cleared and the kit's own view is
-  obstructed. ``make check-bank-m4`` finds 4,962 shapes (4,972 after the
-  ECO) over the kit view's obstruction off their own pins, 371 of them
-  across its supply pins, and 411 (410) closer to it than its 0.072 um
+  obstructed. ``make check-bank-m4`` finds 4,817 shapes (4,833 after the
+  ECO) over the kit view's obstruction off their own pins, 325 of them
+  across its supply pins, and 366 (387) closer to it than its 0.072 um
   spacing. A memory with real layout there would short and space-fail
   against them.
 * The NoC port does not read ``bresp`` or ``rresp``: the NoC must answer

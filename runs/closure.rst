@@ -152,8 +152,9 @@ As placed, the design holds 317,531 cells without fill and decap (four
 partitions of 60,939 and the top's 73,779 less its four partition
 instances), against about 260,000 in the plan. The top's 30,471 repair
 buffers are the largest share above the logic. Most of them are the
-repair's noise cures on nets into and over hardened blocks; a later study
-with those cures off is in `Top noise cures`_ and is not in the signed-off
-layout. Removing the other repeaters was not tried.
+repair's noise cures on nets into and over hardened blocks. With those
+cures off (`Top noise cures`_, the flow's default from commit ``ad177e4``)
+the top holds 58,578 cells with 15,460 repair buffers, and the design
+302,334. Removing the other repeaters was not tried.
 
 .. _Top noise cures: top_noise_cures.rst

@@ -190,3 +190,43 @@ the old miss, which the command asked to have removed (setup +12.3 ps,
 hold +7.8 ps); the row is removed. ``make handoff`` then wrote the views of
 the frozen and ECO databases of both levels. The whole sign-off of the ECO
 top is in ``runs/release.rst``.
+
+With the top's noise cures off (commit ``ad177e4``)
+---------------------------------------------------
+
+The frozen top is built with the repair's noise cures off and the longer
+partition-edge obstructions (`Top noise cures`_), so the top's ECO ran again
+on it; the ECO partition is unchanged. Build: ``make gds-top eco-top NUM=8
+TOP_NOISE_CURES=0`` on commit ``eab933b`` (the study's build folder), whose
+final DEFs of both tops the clean run of ``ad177e4`` rebuilt byte for byte
+(`Release sign-off`_).
+
+The frozen top held 8,817 banned instances (9,070 before), among them 456
+SLVT scan flip-flops and one SLVT reset flop. The ECO sized no port buffer
+up (110 before), and added 3,954 cells, removed 1,966, resized 6,882 and
+resized and moved 97. The clock stage removed the four trim stages as
+before, kept the pin buffers of ``u_part0`` (``BUFx8``), ``u_part1`` and
+``u_part2`` (``BUFx12``), took ``u_part3`` from ``BUFx3`` to ``BUFx4`` LVT
+(pins within 1.9 ps of their aims), and put no clock buffer on a late
+capture register (three before). The ECO flow's own figures, in ps:
+
+==============================  ==============  =====================
+Step                            Top             Top ``noc_clk``
+==============================  ==============  =====================
+Frozen, kit's RC                -30.1 / +6.7    +167.5 / +5.5
+Frozen, update's RC             -29.3 / +6.7    +164.8 / +6.0
+Banned cells swapped            -44.3 / +7.9    +161.1 / +6.0
+After repair                    +5.4 / +9.7     +161.1 / +10.2
+After the clock stage           +5.4 / +9.7     +160.1 / +10.7
+==============================  ==============  =====================
+
+The frozen top's negative setup with the kit's RC is that of the ECO
+partition's views, whose core outputs come later, as described above.
+
+.. _Top noise cures: top_noise_cures.rst
+.. _Release sign-off: release.rst
+
+The ECO's project checks and the sign-off of both ECO levels on this layout
+are those of the clean run of ``ad177e4`` (`Release sign-off`_): flat func
+SS setup +1.9 ps, FF hold +9.3 ps, insertion 646.1 ps, and ``SIGNOFF OPEN``
+with 28 passed at both ECO levels.

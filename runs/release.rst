@@ -1,8 +1,105 @@
 Release 1.0 sign-off
 ====================
 
-Clean-checkout run
-------------------
+Clean-checkout run of ``ad177e4``
+---------------------------------
+
+A fresh clone of commit ``ad177e4`` ran ``THREADS=8 make signoff`` on this
+machine (``scripts/signoff.sh``), in a folder beside the project's own so
+that the lock comparison applies, with an empty environment and an empty
+home folder. Nothing was edited or moved in the clone. The run took
+2 h 59 min. It is the release run of the layout with the top's noise cures
+off and the longer partition-edge obstructions (`Top noise cures`_); the
+partition and the ECO partition are those of the ``0ced660`` run below,
+with byte-identical final DEFs. Both tops' final DEFs are byte-identical to
+those of the project's own build that decided the change.
+
+=========================  ==========  =====================================
+Step                       Time        Outcome
+=========================  ==========  =====================================
+build (both levels, GDS)   552 s       passed
+``kitwe_part`` sign-off    1,171 s     ``SIGNOFF OPEN``, 27 passed
+``kitwe_mvx`` sign-off     3,564 s     ``SIGNOFF OPEN``, 27 passed
+floorplan, route           6 s         passed
+edge wire ends             10 s        passed, no end under 0.040 um
+flat timing, insertion     43 s        passed
+targets                    8 s         passed
+scan shift, reset          111 s       passed
+line handoff               2 s         passed, 10 cycles against 10
+bank pin edges             11 s        open, listed (``bank_m4``)
+ECO build (both levels)    349 s       passed
+``kitwe_part_eco``         1,235 s     ``SIGNOFF OPEN``, 28 passed
+``kitwe_mvx_eco``          3,439 s     ``SIGNOFF OPEN``, 28 passed
+ECO banned, frozen         21 s        passed
+ECO edge wire ends         9 s         passed, no end under 0.040 um
+ECO targets                158 s       passed
+ECO bank pin edges         14 s        open, listed (``bank_m4``)
+hand-off views             43 s        passed
+=========================  ==========  =====================================
+
+``signoff run --release`` was not run, because no level passes. The
+verdicts are those of the ``0ced660`` run: every level is open only on the
+line-handoff goal (a ``tool:`` row), and the tops also on ``levels``, which
+follows from it. Both tops passed ``drc`` (325 of the die's 1,624 windows),
+``lvs``, ``routing`` and ``ir``.
+
+Sign-off figures (``runs/signoff.csv``), slack at SS for setup and the
+worst corner for hold:
+
+=================================  ==============  ==============  ==================  ==============
+Figure                             ``kitwe_part``  ``kitwe_mvx``   ``kitwe_part_eco``  ``kitwe_mvx_eco``
+=================================  ==============  ==============  ==================  ==============
+Setup slack at SS, func            +11.8 ps        +14.5 ps        +7.4 ps             +18.8 ps
+Hold slack, worst corner           +8.0 ps         +6.2 ps         +9.0 ps             +9.2 ps
+Setup slack at SS, shift           +6,540 ps       +303 ps         +6,517 ps           +274 ps
+Static IR drop, worst rail         0.580%          1.94%           0.580%              1.95%
+Mutants caught (all, control)      93.3%, 95%      96.7%, 80%      93.3%, 95%          96.7%, 80%
+Line and branch coverage           99.8%, 99.6%    99.7%, 99.2%    99.8%, 99.6%        99.7%, 99.2%
+Power at SS                        87.4 mW         464.2 mW        87.5 mW             464.4 mW
+Cell area, top's own               8,740.8 um2     6,879.9 um2     8,851.0 um2         7,010.5 um2
+Placed cells (fill left out)       58,950          53,180          60,449              55,164
+=================================  ==============  ==============  ==================  ==============
+
+Project checks of the same run:
+
+=============================  ===========================================  ===========================================
+Check                          Frozen levels                                ECO levels
+=============================  ===========================================  ===========================================
+flat timing                    func SS +7.7 ps, FF hold +6.2 ps; shift      func SS +1.9 ps, FF hold +9.3 ps; shift
+                               SS +296.8 ps, FF hold +6.2 ps                SS +257.1 ps, FF hold +9.3 ps
+insertion                      642.5 ps; core-port registers 624.9 to       646.1 ps; core-port registers 624.1 to
+                               642.4 ps                                     645.6 ps
+SLVT share                     13.60% and 24.05%                            13.19% and 23.67%
+partition utilization          66.7%                                        67.1%
+channels, aspect               11.664 um; floorplan check passes            unchanged (``check-eco-frozen``)
+scan shift                     8 partition and 36 top chains shift          every chain shifts
+four-state reset               every control output known                   every control output known
+line handoff                   10 cycles, both cases                        RTL unchanged
+edge wire ends                 none under 0.040 um                          none under 0.040 um
+banned cells                   n/a                                          0 of 60,456 and 0 of 55,178
+bank pin edges                 4,817 shapes over the kit view and 366       4,833 and 387, listed
+                               near it, listed
+=============================  ===========================================  ===========================================
+
+Against the ``0ced660`` run, the top lost 13,918 cells (67,098 to 53,180
+in sign-off's count), 771 um2 of cell area and 22,733 um of wire, and
+gained 2.9 ps of setup and lost 1.2 ps of hold. Flat timing kept +7.7 ps
+of setup at SS (+10.0 before) and the ECO levels +1.9 ps (+2.1). The
+design as placed holds 302,334 cells (``make cell-breakdown`` on the
+run's build: four partitions of 60,939 and the top's 58,578), against
+317,531. ``make pictures`` on the same build redrew the top's routed
+layout, its congestion map and the IR maps.
+
+CI on a clean clone of ``ad177e4`` passed 31 of 31 in 29 minutes on 6
+threads. Before the run, sign-off 1.6d was tried once more on the
+partition's line-handoff ``tool:`` row (``--only design,bench,goals``,
+commit ``a8aae9a``): the bench still prints only
+``bench_line_handoff_port_cycles`` 83, so the row stands.
+
+.. _Top noise cures: top_noise_cures.rst
+
+Clean-checkout run of ``0ced660``
+---------------------------------
 
 A fresh clone of commit ``0ced660`` ran ``THREADS=8 make signoff`` on this
 machine (``scripts/signoff.sh``), in a folder beside the project's own so
@@ -127,10 +224,10 @@ project's own checkout at ``26be2b1``. It passed 28 groups and failed only
 ``levels``, because that checkout held no run of the ECO partition; its
 ``ir`` and ``power`` therefore left out the partitions.
 
-Figures
--------
+Figures of the ``0ced660`` run
+------------------------------
 
-Sign-off figures of the clean-checkout run (``runs/signoff.csv``), slack at
+Sign-off figures of that clean-checkout run (then in ``runs/signoff.csv``), slack at
 SS for setup and the worst corner for hold:
 
 =================================  ==============  ==============  ==================  ==============

@@ -96,6 +96,10 @@ Edge margin, cures off       top        final   +14.5, 0           met          
 Edge margin, cures off       ECO top    eco     +5.4, 0            +160.1       +9.7      n/a       n/a  n/a        `Top noise cures`_
 Edge margin, cures off       ECO top    final   +18.8, 0           met          +9.2      n/a       0    n/a        `Top noise cures`_
 Handoff row retry a8aae9a    partition  rtl     n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
+Clean make signoff ad177e4   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
+Clean make signoff ad177e4   top        final   +14.5, 0           met          +6.2      n/a       0    6,880      `Release sign-off`_
+Clean make signoff ad177e4   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_
+Clean make signoff ad177e4   ECO top    final   +18.8, 0           met          +9.2      n/a       0    7,010      `Release sign-off`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density

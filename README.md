@@ -14,7 +14,7 @@ motion and writes compressed motion. The design is implemented in ASAP7 at
 
 ## Release 1.0
 
-**Status: not signed off.** A clean checkout of commit `0ced660` ran
+**Status: not signed off.** A clean checkout of commit `ad177e4` ran
 `make signoff` (`runs/release.rst`). All four levels end `SIGNOFF OPEN`:
 the partition and the top with 27 checks passed, the ECO partition and the
 ECO top with 28. At every level the only open item is the line-handoff
@@ -22,14 +22,13 @@ goal, which sign-off's bench cannot measure, since the interval ends
 inside the top (a `tool:` row; `make check-line-handoff` stands in and
 measures 10 cycles against 10), and at the tops the `levels` check that
 follows from it. Every project check of the frozen and ECO levels passed
-in that run, and `make handoff` wrote the views of all four databases. No
-level gives `SIGNOFF PASS`, so `signoff run --release` was not run. The
-bank pin-edge check (`make check-bank-m4`) came after that run; on its
-final DEFs it finds the top's M4 over the kit's bank view, a miss listed
-in `signoff/pending`.
-Later work studied the top's repair buffers without changing the
-signed-off layout (`runs/top_noise_cures.rst`), and its edge probe lists
-one top M5 wire end that may break an end-spacing rule (see What is open).
+in that run but the bank pin-edge check (`make check-bank-m4`), a miss
+listed in `signoff/pending`, and `make handoff` wrote the views of all four
+databases. No level gives `SIGNOFF PASS`, so `signoff run --release` was
+not run. This run follows the release run of `0ced660`: the top is now
+built with the repair's noise cures off and longer partition-edge
+obstructions (`runs/top_noise_cures.rst`), which took 15,197 cells out of
+the design.
 
 ## Outline
 
@@ -45,49 +44,51 @@ goals hold it.
 ## Targets and results
 
 Figures come from the clean-checkout `make signoff` run of commit
-`0ced660` (`runs/release.rst`; sign-off figures also in
+`ad177e4` (`runs/release.rst`; sign-off figures also in
 `runs/signoff.csv`). Slack is at the slow corner (SS) for setup and the worst corner
 for hold, with 5% derates and 10% on the typical-only SRAM views, so every
 figure that touches an SRAM is an estimate.
 
 | Item | Target | Frozen design | After the kit-update ECO | Status |
 |---|---|---|---|---|
-| core_clk setup and hold | 1.40 GHz (714 ps) | partition +11.8 ps / +8.0 ps; top +11.6 ps / +7.4 ps (sign-off) | partition +7.4 ps / +9.0 ps; top +12.3 ps / +7.8 ps (sign-off) | met |
+| core_clk setup and hold | 1.40 GHz (714 ps) | partition +11.8 ps / +8.0 ps; top +14.5 ps / +6.2 ps (sign-off) | partition +7.4 ps / +9.0 ps; top +18.8 ps / +9.2 ps (sign-off) | met |
 | noc_clk setup and hold | 1.00 GHz | met in sign-off (top) | met in sign-off (top) | met |
-| Scan shift | 100 MHz, every chain | shift mode met at both levels (top +208 ps); 8 partition and 36 top chains shift (`make check-scan`) | shift met (top +182 ps); every chain shifts | met |
-| Flat timing of both levels | no negative slack | func SS +10.0 ps, FF hold +7.5 ps, shift met | func SS +2.1 ps, FF hold +7.7 ps, shift met | met |
-| core_clk insertion | at most 650 ps, core-port registers at 620 to 650 ps | 642.8 ps; registers 625.0 to 642.6 ps | 646.2 ps; registers 625.4 to 645.8 ps | met |
+| Scan shift | 100 MHz, every chain | shift mode met at both levels (top +303 ps); 8 partition and 36 top chains shift (`make check-scan`) | shift met (top +274 ps); every chain shifts | met |
+| Flat timing of both levels | no negative slack | func SS +7.7 ps, FF hold +6.2 ps, shift met | func SS +1.9 ps, FF hold +9.3 ps, shift met | met |
+| core_clk insertion | at most 650 ps, core-port registers at 620 to 650 ps | 642.5 ps; registers 624.9 to 642.4 ps | 646.1 ps; registers 624.1 to 645.6 ps | met |
 | Core-port and NoC port delays | 290 ps and 500 ps | in the constraints, met in sign-off | same | met |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.580% (worst rail); top 1.94% (VDD) and 1.18% (VSS) | partition 0.580%; top 1.99% (VDD) and 1.18% (VSS) | met |
-| SLVT share | at most 32% of cells per level | 13.60% and 25.77% | 13.19% and 25.43% | met |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.580% (worst rail); top 1.94% (VDD) and 1.18% (VSS) | partition 0.580%; top 1.95% (VDD) and 1.18% (VSS) | met |
+| SLVT share | at most 32% of cells per level | 13.60% and 24.05% | 13.19% and 23.67% | met |
 | Partition utilization | 63%, check band 61% to 71% | 66.7% | 67.1% | met |
 | Outline | aspect 1.9 to 2.1, channels at most 12 um | 1.95, 11.664 um | unchanged (`make check-eco-frozen`, sign-off `frozen`) | met |
 | Candidate throughput | one list per lane every 4 cycles | 3.905 cycles per list | RTL unchanged | met |
 | Request to candidate set | at most 12 cycles | 12 cycles | RTL unchanged | met |
 | Line handoff | at most 10 cycles | 10 cycles at `u_part{k+1}/ls_data` (`make check-line-handoff`); sign-off's bench prints no figure | RTL unchanged | met by the project's check, open in sign-off (`tool:`) |
-| Router markers, DRC, LVS | none | 0 router markers; `drc`, `lvs` and `routing` pass at both levels; `make probe-edge-eol` (commit `13af471` build, whose DEFs equal the run's) lists one M5 wire end at 0.038 um, unsettled | same at both ECO levels | met in sign-off; probe finding open |
+| Router markers, DRC, LVS | none | 0 router markers; `drc`, `lvs` and `routing` pass at both levels; no top M5 wire end under 0.040 um from a partition supply shape (`make probe-edge-eol`) | same at both ECO levels | met |
 | Testbench, coverage | every run, 90% of lines and branches | every run passes; 99.8% / 99.6% and 99.7% / 99.2% | same in the ECO runs | met |
 | Mutants | per the limits | partition 93.3% (control 95%), top 96.7% (control 80%) | same at both ECO levels | met |
 | Equivalence | last netlist equal to the RTL | proved at both levels (sign-off `equiv`) | proved at both ECO levels | met |
 | Reset | no control output unknown after reset | every control output known (`make check-reset-x`) | same | met |
-| Banned cells | none after the update | n/a | 0 of 60,456 and 0 of 69,073 (`make check-eco-banned`) | met |
+| Banned cells | none after the update | n/a | 0 of 60,456 and 0 of 55,178 (`make check-eco-banned`) | met |
 | SRAMs, outline, pins, grid | unchanged by the ECO | n/a | unchanged (`make check-eco-frozen`; sign-off `frozen`) | met |
 
 | Level | Synthesized cells | Placed cells, fill left out | Flip-flops |
 |---|---|---|---|
 | `kitwe_part` | 50,770 | 60,939 | 13,558 |
-| `kitwe_mvx` (own logic) | 32,303 | 72,500 | 7,118 |
-| As placed, four partitions and the top | 235,383 | 316,252 | |
+| `kitwe_mvx` (own logic) | 32,303 | 58,578 | 7,118 |
+| As placed, four partitions and the top | 235,383 | 302,334 | |
 
-`LANES` is 1 (`runs/lanes_choice.rst`). The placed count is above the plan's
-260,000, mostly repeaters on the top's long wires (`runs/closure.rst`;
-the top's count is that of commit `53023be`, from `make cell-breakdown`).
+`LANES` is 1 (`runs/lanes_choice.rst`). Placed counts are those of the
+final stage (`make cell-breakdown` on the run's build). The design is
+above the plan's 260,000: the partition's own repair, hold, port and clock
+cells, and 15,460 repair buffers on the top's long wires
+(`runs/closure.rst`, `runs/top_noise_cures.rst`).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as CI runs them (on a clean clone of `ac8a500`, 29 passed in 25 minutes on 12 threads; the aim is 30) |
+| `make ci` | the landing checks, as CI runs them (on a clean clone of `ad177e4`, 31 passed in 29 minutes on 6 threads; the aim is 30) |
 | `make signoff` | every level to GDS, the sign-off command at each level, the project's checks, the ECO levels, their sign-off and checks, and the hand-off views |
 | `make flow` | synthesis and placement of both levels, the partition through routing for its views |
 | `make route-part`, `make route-top` | clock tree, global and detailed routing of a level |
@@ -99,6 +100,7 @@ the top's count is that of commit `53023be`, from `make cell-breakdown`).
 | `make check-flat-timing`, `check-insertion`, `check-targets` | flat timing, insertion delay through both levels, SLVT, utilization, channels and aspect |
 | `make check-scan`, `make check-reset-x`, `make check-line-handoff` | scan shift through every chain, the four-state reset check, the line handoff at the line-store port |
 | `make check-bank-m4`, `check-eco-bank-m4` | the top's M4 at the banks' pin edges against the kit's own bank view |
+| `make probe-edge-eol` | the top's M5 wire ends against the partitions' supply shapes outside their outline, at both tops |
 | `make check-eco-banned`, `check-eco-frozen`, `check-eco-targets` | the ECO's own targets |
 | `make pictures`, `make cell-breakdown` | layout, floorplan, congestion and IR pictures; cells by class |
 | `make cases`, `make model` | the testbench vectors from the reference model; the protocol models (outside CI, needs `rumur`) |
@@ -106,7 +108,8 @@ the top's count is that of commit `53023be`, from `make cell-breakdown`).
 The test command is `make ci`. It checks the reference model and the
 committed vectors, runs `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, builds both levels through detailed routing (failing on a
-router marker or negative slack that `signoff/pending` does not list), runs
+router marker or negative slack that `signoff/pending` does not list),
+measures the top's wire ends at the partitions' edges, runs
 `signoff run --early` on each placed design, holds the placed designs to the
 floorplan and scan targets, runs the layout checks on the routed designs,
 proves the final netlists equal to the RTL, measures the line handoff,
@@ -157,29 +160,21 @@ committed files.
   layout, so sign-off passes them.
 * The top's M4 near the banks' pin edges was routed against a copy of the
   bank view with 0.3 um of M4 cleared. Against the kit's own view, whose
-  M4 obstruction covers the whole bank, `make check-bank-m4` finds 4,962
-  shapes over the obstruction off their own pins (on 2,155 nets, 371 of
-  them across the view's VDD or VSS pins, up to 0.216 um deep) and 411 at
-  0.024 um from it, under its 0.072 um spacing; the ECO top has 4,972 and
-  410, on the final layouts of the `0ced660` run (design review case 35, `signoff/pending`). The mend is the band
-  floorplan with upright banks.
-* The placed design has about 316,000 cells against the plan's 260,000.
-  Most of the top's repair buffers are the repair's noise cures on nets into
-  and over hardened blocks, which no limit asks for. A study with them off
-  (`make TOP_NOISE_CURES=0`, `runs/top_noise_cures.rst`) gave 302,334
-  cells, with setup and hold met in the flow, in flat timing and in the
-  top's sign-off `slack`, but two sign-off DRC markers on M5 at the top and
-  ECO setup +0.5 ps in flat timing; it is not in the signed-off layout,
-  since taking it needs both tops signed off again. The rest of the excess
-  was not studied.
-* `make probe-edge-eol` lists one top M5 wire end 0.038 um from a
-  partition supply shape outside its outline (net `_08020_`, at 78.588,
-  87.564 um) in both the frozen and the ECO top, the geometry of the two
-  M5.S.2 markers (0.040 um) that sign-off found in the study above. The ECO
-  top's sign-off deck drew a window over that spot and reported no marker,
-  so whether it counts is not settled; the probe is not part of CI or
-  `make signoff` (`runs/top_noise_cures.rst`).
-* The partition-edge stage mends the top's routing after the clock trim;
+  M4 obstruction covers the whole bank, `make check-bank-m4` finds 4,817
+  shapes over the obstruction off their own pins (on 2,102 nets; 325 of
+  the shapes lie across the view's VDD or VSS pins, up to 0.216 um deep)
+  and 366 at 0.024 um from it, under its 0.072 um spacing; the ECO top has
+  4,833 and 387, on the final layouts of the `ad177e4` run (design review
+  case 35, `signoff/pending`). The mend is the band floorplan with upright
+  banks.
+* The placed design has 302,334 cells against the plan's 260,000. Taking
+  the repair's noise cures off the top's nets into and over hardened blocks
+  removed 15,197 (`runs/top_noise_cures.rst`); the crosstalk noise that
+  they address is judged by no limit, no sign-off check and no project
+  check. The rest of the excess (the top's 15,460 other repair buffers and
+  the partition's repair, hold and port buffers) was not studied further.
+* The partition-edge stage mends the top's routing after the clock trim,
+  with obstructions 20 nm longer than the partitions' outer supply shapes;
   the deeper fixes (obstructions from the floorplan on, or cut arrays
   inside the partition) were not tried (`runs/partition_edge.rst`).
 * Sign-off's mutant draws leave eight survivors within the bars: at the
