@@ -6,9 +6,12 @@
 # TOP_NOISE_CURES=0, the flow's default, turns these cures off (set_signoff_parts -noise_cures 0, kept in the database
 # for every later stage and the ECO); 1 keeps them, as the top of the 0ced660 release run was built. The study is in
 # runs/top_noise_cures.rst.
-if {[info exists ::env(TOP_NOISE_CURES)] && $::env(TOP_NOISE_CURES) eq "0"} {
+# The flow always passes the setting, so its default stands in flow/flow.mk alone and a run without it stops here.
+if {![info exists ::env(TOP_NOISE_CURES)]} {
+  error "top route: TOP_NOISE_CURES is not set; flow/flow.mk passes it to the global route"
+} elseif {$::env(TOP_NOISE_CURES) eq "0"} {
   set_signoff_parts -noise_cures 0
   puts "top route: noise cures on nets into and over blocks are off"
-} elseif {[info exists ::env(TOP_NOISE_CURES)] && $::env(TOP_NOISE_CURES) ne "1"} {
+} elseif {$::env(TOP_NOISE_CURES) ne "1"} {
   error "top route: TOP_NOISE_CURES must be 0 or 1, not '$::env(TOP_NOISE_CURES)'"
 }
