@@ -91,7 +91,10 @@ run's build: four partitions of 60,939 and the top's 58,578), against
 layout, its congestion map and the IR maps.
 
 CI on a clean clone of ``ad177e4`` passed 31 of 31 in 29 minutes on 6
-threads. Before the run, sign-off 1.6d was tried once more on the
+threads, and on ``2dda6ff`` in 24 minutes on 14. After the run, ``cd1a970``
+only has the top-route hook stop when ``TOP_NOISE_CURES`` is unset; CI on a
+clean clone of it passed 31 of 31 in 24 minutes on 14 threads, and its
+final DEFs of the partition and the top are byte-identical to the run's. Before the run, sign-off 1.6d was tried once more on the
 partition's line-handoff ``tool:`` row (``--only design,bench,goals``,
 commit ``a8aae9a``): the bench still prints only
 ``bench_line_handoff_port_cycles`` 83, so the row stands.

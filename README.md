@@ -88,7 +88,7 @@ cells, and 15,460 repair buffers on the top's long wires
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as CI runs them (on a clean clone of `ad177e4`, 31 passed in 29 minutes on 6 threads; the aim is 30) |
+| `make ci` | the landing checks, as CI runs them (on a clean clone of `cd1a970`, 31 passed in 24 minutes on 14 threads; the aim is 30) |
 | `make signoff` | every level to GDS, the sign-off command at each level, the project's checks, the ECO levels, their sign-off and checks, and the hand-off views |
 | `make flow` | synthesis and placement of both levels, the partition through routing for its views |
 | `make route-part`, `make route-top` | clock tree, global and detailed routing of a level |
