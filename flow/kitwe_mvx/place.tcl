@@ -27,7 +27,8 @@ if {[llength $core_flops] + [llength $noc_flops] != [llength [scan_flops]]} {
 }
 
 # Place again for timing with the chains in
-global_placement -timing_driven -skip_initial_place -density $place_density
+# The placer's own buffering is not kept, so that the repairs below add only what the limits and the paths need.
+global_placement -timing_driven -skip_initial_place -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
 report_stage global_place $report_dir
 
