@@ -68,9 +68,9 @@ foreach part $parts {
   }
   lappend changed [$driver getName]
   dict set pin_drivers $part [list $driver $aim]
-  if {$shift < 0} continue
 
-  # Add delay stages ahead of the pin's buffer while the branch is late, as the frozen trim does
+  # Add delay stages ahead of the pin's buffer while the branch is early, as the frozen trim does
+  # Removing a whole stage can take a late branch up to 20 ps past its aim, so such a branch gets a stage back.
   set box [$pin getBBox]
   set north [expr {[$box yMin] > [[$block getDieArea] yMax] / 2}]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
