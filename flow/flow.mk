@@ -197,11 +197,11 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PART_DIR)/final.gds scripts/merge_g
 	$(call run_stage,$(@D),gds,$(MERGE) --def $(TOP_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS) $(TOP_DIR)/fakeram_256x128.lef $(TOP_DIR)/fakeregfile_128x64.lef $(PART_DIR)/kitwe_part.lef) \
 	  $(addprefix --gds ,$(KIT_GDS) $(PART_DIR)/final.gds) --out $@)
 
-# Router markers and slack of each routed level
+# Router markers and slack of each routed level, the top's after the clock trim and the partition-edge stage that follow its route
 .PHONY: check-route check-route-bad
-check-route: $(PART_DIR)/routed.odb $(TOP_DIR)/routed.odb
+check-route: $(PART_DIR)/routed.odb $(TOP_DIR)/edged.odb
 	$(PYTHON) scripts/check_route.py kitwe_part
-	$(PYTHON) scripts/check_route.py kitwe_mvx
+	$(PYTHON) scripts/check_route.py kitwe_mvx --stage edge
 
 # Show that the check rejects markers and a negative slack
 check-route-bad:

@@ -20,13 +20,14 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a routed level to zero router markers and no negative slack.")
     parser.add_argument("level")
     parser.add_argument("--reports", help="report folder (default build/LEVEL/reports)")
+    parser.add_argument("--stage", default="route", help="the routing stage whose markers and slack are judged")
     arguments = parser.parse_args()
     reports = pathlib.Path(arguments.reports or ROOT / "build" / arguments.level / "reports")
     listed = pending_keys()
     failures = 0
 
     # Count the router's markers
-    markers_file = reports / "route_drc.rpt"
+    markers_file = reports / f"{arguments.stage}_drc.rpt"
     if not markers_file.exists():
         print(f"FAIL {markers_file} is missing")
         return 1
@@ -43,13 +44,13 @@ def main():
         print(f"{'PASS' if not markers else 'OPEN'} {markers} router markers")
 
     # Read the slack of every clock, corner and check
-    summary = reports / "route.summary"
+    summary = reports / f"{arguments.stage}.summary"
     if not summary.exists():
         print(f"FAIL {summary} is missing")
         return 1
     found = 0
     for line in summary.read_text().splitlines():
-        match = re.match(r"route (\S+) (setup|hold) wns (\S+) tns (\S+)", line)
+        match = re.match(r"%s (\S+) (setup|hold) wns (\S+) tns (\S+)" % re.escape(arguments.stage), line)
         if not match:
             continue
         found += 1
