@@ -88,13 +88,8 @@ $(TOP_DIR)/fakeregfile_128x64.lef: $(KIT_DIR)/lef/fakeregfile_128x64.lef scripts
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/macro_lef.py $< $@
 
-# The flat line-store banks are reached from M5 straight above their pins, so their copy keeps M4 clear for 0.3 um along the pin edge
-$(TOP_DIR)/fakeram_256x128.lef: $(KIT_DIR)/lef/fakeram_256x128.lef scripts/macro_lef.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/macro_lef.py $< $@ --clear 0.3
-
-$(TOP_DIR)/place.stamp: $(TOP_DIR)/synth.v $(PART_DIR)/kitwe_part.lef $(TOP_DIR)/fakeregfile_128x64.lef $(TOP_DIR)/fakeram_256x128.lef FORCE
-	$(call stamp,$(TOP_DIR)/synth.v $(PART_DIR)/kitwe_part.lef $(TOP_DIR)/fakeregfile_128x64.lef $(TOP_DIR)/fakeram_256x128.lef $(PART_DIR)/kitwe_part_SS.lib $(PART_DIR)/reports/route.clock constraints/kitwe_mvx.func.sdc $(FLOW_LIB) $(TOP_PLACE_SCRIPTS),)
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/synth.v $(PART_DIR)/kitwe_part.lef $(TOP_DIR)/fakeregfile_128x64.lef FORCE
+	$(call stamp,$(TOP_DIR)/synth.v $(PART_DIR)/kitwe_part.lef $(TOP_DIR)/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram_256x128.lef $(PART_DIR)/kitwe_part_SS.lib $(PART_DIR)/reports/route.clock constraints/kitwe_mvx.func.sdc $(FLOW_LIB) $(TOP_PLACE_SCRIPTS),)
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call run_stage,$(@D),floorplan,$(PNR_RUN) flow/kitwe_mvx/floorplan.tcl)
@@ -194,7 +189,7 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 
 # Stream the top with the partition's own GDS in place of its abstract
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PART_DIR)/final.gds scripts/merge_gds.py
-	$(call run_stage,$(@D),gds,$(MERGE) --def $(TOP_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS) $(TOP_DIR)/fakeram_256x128.lef $(TOP_DIR)/fakeregfile_128x64.lef $(PART_DIR)/kitwe_part.lef) \
+	$(call run_stage,$(@D),gds,$(MERGE) --def $(TOP_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef $(TOP_DIR)/fakeregfile_128x64.lef $(PART_DIR)/kitwe_part.lef) \
 	  $(addprefix --gds ,$(KIT_GDS) $(PART_DIR)/final.gds) --out $@)
 
 # Router markers and slack of each routed level, the top's after the clock trim and the partition-edge stage that follow its route

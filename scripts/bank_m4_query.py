@@ -470,8 +470,6 @@ class Query:
         self.kit_obstruction = [self.to_dbu_rect(rect) for rect in self.kit["obstructions"][self.layer]]
         self.copy_obstruction = [self.to_dbu_rect(rect) for rect in self.copy["obstructions"][self.layer]]
         self.strip = subtract_all(list(self.kit_obstruction), self.copy_obstruction)
-        if not self.strip:
-            raise QueryError("the copy's %s obstruction covers all of the kit view's, so no strip was cleared" % self.layer)
         beyond = subtract_all(list(self.copy_obstruction), self.kit_obstruction)
         if beyond:
             raise QueryError("the copy's %s obstruction reaches outside the kit view's" % self.layer)
@@ -487,19 +485,31 @@ class Query:
             len(self.pins), self.layer, len(signal)))
         log("copy: %s obstruction %s" % (self.layer, " ".join(
             "(%s)" % " ".join(um(v, self.scale) for v in rect) for rect in self.copy_obstruction)))
-        log("cleared strip in master coordinates: %s" % " ".join(
-            "(%s)" % " ".join(um(v, self.scale) for v in rect) for rect in self.strip))
-
-        # Find the pin edge from the strip
         box = bounding_box(self.kit_obstruction)
-        strip_box = bounding_box(self.strip)
-        spans_height = strip_box[1] == box[1] and strip_box[3] == box[3]
-        spans_width = strip_box[0] == box[0] and strip_box[2] == box[2]
-        edges = [("x", spans_height and strip_box[0] == box[0]), ("-x", spans_height and strip_box[2] == box[2]),
-                 ("y", spans_width and strip_box[1] == box[1]), ("-y", spans_width and strip_box[3] == box[3])]
-        found = [edge for edge, along in edges if along]
+        if self.strip:
+            log("cleared strip in master coordinates: %s" % " ".join(
+                "(%s)" % " ".join(um(v, self.scale) for v in rect) for rect in self.strip))
+            along = bounding_box(self.strip)
+            what = "the cleared strip"
+        else:
+            # Without a strip the router read the kit view itself, and the signal pins mark the pin edge
+            log("the copy's obstruction is the kit view's, so no strip was cleared and the pins give the pin edge")
+            pin_rects = [rect for name in signal for rect in self.pins[name][1]]
+            if not pin_rects:
+                raise QueryError("the kit view has no %s signal pin to give the pin edge" % self.layer)
+            along = bounding_box(pin_rects)
+            what = "the signal pins"
+
+        # Find the pin edge
+        spans_height = along[2] - along[0] < along[3] - along[1]
+        edges = [("x", spans_height and along[0] == box[0]), ("-x", spans_height and along[2] == box[2]),
+                 ("y", not spans_height and along[1] == box[1]), ("-y", not spans_height and along[3] == box[3])]
+        if self.strip:
+            edges = [(edge, flag and (along[1] == box[1] and along[3] == box[3] if edge in ("x", "-x")
+                                      else along[0] == box[0] and along[2] == box[2])) for edge, flag in edges]
+        found = [edge for edge, flag in edges if flag]
         if len(found) != 1:
-            raise QueryError("the cleared strip does not lie along exactly one edge of the kit view's obstruction")
+            raise QueryError("%s do not lie along exactly one edge of the kit view's obstruction" % what)
         self.edge = found[0]
 
         # Derive the spacing to the obstruction
@@ -655,7 +665,7 @@ class Query:
             box = bounding_box(obstruction)
             reach = self.spacing
             bank["window"] = (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
-            bank["strip"] = bounding_box([placement.to_top(rect) for rect in self.strip])
+            bank["strip"] = bounding_box([placement.to_top(rect) for rect in self.strip]) if self.strip else None
             bank["shapes"] = []
             if self.window is None:
                 self.window = bank["window"]
@@ -1031,7 +1041,7 @@ class Query:
                 if net is not None:
                     nets.setdefault(net, []).extend(rects)
             counts = {"strip": 0, "a": 0, "b": 0, "c": 0, "b wire": 0, "b patch": 0, "b via": 0, "b supply": 0,
-                      "b top pin": 0, "b fill": 0, "depth": 0, "copy gap": None, "inside copy": 0}
+                      "b top pin": 0, "b fill": 0, "depth": 0, "copy gap": None, "inside copy": 0, "a line": 0}
             reached = set()
             for rect, net, kind in bank["shapes"]:
                 shape = placement.to_master(rect)
@@ -1069,6 +1079,9 @@ class Query:
                                           "measure": depth, "note": note})
                 else:
                     gap = min(distance(shape, rect) for rect in self.kit_obstruction)
+                    if gap < self.spacing and any(self.in_line(shape, pin_rect) for pin_rect in own):
+                        counts["a line"] += 1
+                        continue
                     copy_gap = min(distance(shape, rect) for rect in self.copy_obstruction)
                     if counts["copy gap"] is None or copy_gap < counts["copy gap"]:
                         counts["copy gap"] = copy_gap
@@ -1093,6 +1106,12 @@ class Query:
             if connected and len(missing) == len(connected):
                 raise QueryError("no %s shape of any net reaches a pin of %s, so the bank's placement is misread" % (
                     self.layer, name))
+
+    def in_line(self, shape, pin_rect):
+        """A shape outside the edge that lies within its own pin's span along the edge faces only that pin."""
+        if self.edge in ("x", "-x"):
+            return pin_rect[1] <= shape[1] and shape[3] <= pin_rect[3]
+        return pin_rect[0] <= shape[0] and shape[2] <= pin_rect[2]
 
     def depth(self, rects):
         """Distance from the pin edge to the far side of the offending part, in DEF units."""
@@ -1127,7 +1146,8 @@ class Query:
                 else:
                     totals[key] = totals.get(key, 0) + value
             print(header % (number, bank["name"].replace("\\", ""), bank["orientation"],
-                            "%s %s %s %s" % tuple(um(v, scale) for v in strip), counts["strip"], counts["a"],
+                            "%s %s %s %s" % tuple(um(v, scale) for v in strip) if strip else "none",
+                            counts["strip"], counts["a"],
                             counts["b"], counts["b wire"], counts["b patch"], counts["b via"], counts["b supply"],
                             counts["c"], um(counts["depth"], scale) if counts["b"] else "-",
                             "%d/%d" % (bank["connected"] - len(bank["missing"]), bank["connected"])))
@@ -1136,6 +1156,8 @@ class Query:
         print("Totals over %d banks" % len(self.banks))
         print("  shapes in the cleared strips: %d" % totals["strip"])
         print("  class a, on a pin of its own net: %d" % totals["a"])
+        print("  class a, outside the pin edge in line with a pin of its own net, within %s um of the obstruction: %d" % (
+            um(self.spacing, scale), totals["a line"]))
         print("  class b, over the kit view's obstruction off its own pins: %d (wires %d, patches %d, vias %d, "
               "supply %d, top pins %d, fill %d), deepest %s um from the pin edge" % (
                   totals["b"], totals["b wire"], totals["b patch"], totals["b via"], totals["b supply"],

@@ -314,12 +314,14 @@ def main():
                          "partition %s placed as %s (%s)" % (name, orient, value[3] if value else "missing"))
         banks = {name: value for name, value in macros.items() if value[0] == "fakeram_256x128"}
         report.check(len(banks) == 8, "eight line-store banks (%d found)" % len(banks))
-        band_middle = (die[1] + die[3]) / 2
-        for name, value in sorted(banks.items()):
-            box = box_of(value, sizes)
-            facing = "E" if (box[1] + box[3]) / 2 < band_middle else "W"
-            report.check(value[3] == facing, "line-store bank %s lies flat with its pins toward the middle channel (%s, wants %s)" % (
-                name, value[3], facing))
+        ordered = sorted(banks.items(), key=lambda item: box_of(item[1], sizes)[0])
+        for (west, west_value), (east, east_value) in zip(ordered[0::2], ordered[1::2]):
+            west_box = box_of(west_value, sizes)
+            east_box = box_of(east_value, sizes)
+            report.check(west_value[3] == "FN" and east_value[3] == "N" and east_box[0] > west_box[2]
+                         and west_box[1] == east_box[1],
+                         "line-store banks %s and %s stand upright with their pins facing across a channel "
+                         "(%s and %s, %.2f um apart)" % (west, east, west_value[3], east_value[3], east_box[0] - west_box[2]))
 
     # Scan chains
     chains = trace_chains(components, pins, nets)

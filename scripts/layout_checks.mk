@@ -81,9 +81,9 @@ check-targets-bad:
 	  $(call expect_miss,check-targets-bad,north channel,$(CHECK_BUILD)/targets_bad/moved.log,a moved partition)
 
 # Top M4 shapes at the line-store banks' pin edge, judged against the kit's own bank view
-# The router saw build/kitwe_mvx/fakeram_256x128.lef, whose M4 obstruction leaves a strip clear along the pin edge.
+# The router reads the kit's own bank view, so the query finds no cleared strip and takes the pin edge from the pins.
 BANK_M4_DEF ?= $(CHECK_TOP_DEF)
-BANK_M4_COPY_LEF ?= build/kitwe_mvx/fakeram_256x128.lef
+BANK_M4_COPY_LEF ?= $(KIT_DIR)/lef/fakeram_256x128.lef
 bank_m4_query = $(PYTHON) scripts/bank_m4_query.py --kit-lef $(KIT_DIR)/lef/fakeram_256x128.lef \
   --copy-lef $(BANK_M4_COPY_LEF) --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of an SRAM LEF whose supply stripes stop where its obstruction starts, or clear of its pin edge."""
+"""Write a copy of an SRAM LEF whose supply stripes stop where its obstruction starts."""
 
 import argparse
 import sys
@@ -10,7 +10,6 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--layer", default="M4")
-    parser.add_argument("--clear", type=float, help="pull the obstruction and the supply stripes back this far from the pin edge (um)")
     arguments = parser.parse_args()
     lines = open(arguments.source).read().splitlines()
 
@@ -28,15 +27,10 @@ def main():
             start = float(words[1])
     if start is None:
         sys.exit(f"macro lef: no {arguments.layer} obstruction in {arguments.source}")
-    if arguments.clear is not None:
-        if arguments.clear <= start:
-            sys.exit(f"macro lef: the obstruction of {arguments.layer} already starts at {start} um")
-        start = arguments.clear
 
     # Pull the supply stripes of that layer back to it
     output = []
     supply = False
-    in_obs = False
     layer = None
     moved = 0
     for line in lines:
@@ -49,10 +43,6 @@ def main():
             layer = words[1]
         elif words[:1] == ["OBS"]:
             supply = False
-            in_obs = True
-        elif in_obs and layer == arguments.layer and words[:1] == ["RECT"] and float(words[1]) < start:
-            indent = line[: len(line) - len(line.lstrip())]
-            line = f"{indent}RECT {start:.3f} {words[2]} {words[3]} {words[4]} ;"
         elif supply and layer == arguments.layer and words[:1] == ["RECT"] and float(words[1]) < start:
             indent = line[: len(line) - len(line.lstrip())]
             line = f"{indent}RECT {start:.3f} {words[2]} {words[3]} {words[4]} ;"

@@ -75,11 +75,9 @@ output_ns = [0.0, 0.050]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# The flow's copy of the bank LEF, whose M4 obstruction and supply stripes stand 0.3 um clear of the pin edge
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
-lef = "build/kitwe_mvx/fakeram_256x128.lef"
 
 [[macro]]
 name = "fakeram7_128x64"

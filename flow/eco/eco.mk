@@ -61,7 +61,7 @@ $(ECO_PART_DIR)/final.gds: $(ECO_PART_DIR)/final.odb scripts/merge_gds.py
 
 # Top ECO on a copy of the frozen routed database, with the ECO partition's views
 # The SRAM views are the frozen top's own copies, since the ECO leaves the SRAMs as they are.
-ECO_TOP_MACRO_LEFS ?= $(TOP_DIR)/fakeram_256x128.lef $(TOP_DIR)/fakeregfile_128x64.lef
+ECO_TOP_MACRO_LEFS ?= $(KIT_DIR)/lef/fakeram_256x128.lef $(TOP_DIR)/fakeregfile_128x64.lef
 
 $(ECO_TOP_DIR)/eco.stamp: $(ECO_TOP_FROZEN) $(ECO_PART_DIR)/kitwe_part.lef $(KIT_UPDATE_DIR)/banned_cells.txt FORCE
 	$(call stamp,$(ECO_TOP_FROZEN) $(ECO_PART_DIR)/kitwe_part.lef $(ECO_PART_DIR)/kitwe_part_SS.lib $(ECO_PART_DIR)/kitwe_part_FF.lib \

@@ -46,41 +46,24 @@ if {[llength $line_banks] != 8 || [llength $fifos] != 2} {
   error "floorplan: expected 8 line-store banks and 2 NoC FIFOs, found [llength $line_banks] and [llength $fifos]"
 }
 
-# Lay the line-store banks flat in two rows of four across the band
-# The two banks of each column face each other across the middle channel, which holds the crossbar stage of both.
-# A flat bank closes M1 to M4 over only 16.7 um of the band's height, so the crossbar's buses pass above and below it.
-# The banks and FIFOs are left for place_macro to shift onto the routing tracks, since their M4 pins are reachable only on a track.
+# Stand the line-store banks upright in two groups at the ends of the band
+# Each group holds two pairs, and the two banks of a pair face each other across a channel that holds their crossbar stage.
+# The middle of the band stays free of banks, so that the crossbar's buses cross it on every layer.
 lassign [master_size fakeram_256x128] bank_width bank_height
 set band_low [expr {$edge_height + $part_height}]
 set band_middle [expr {$band_low + $band_height / 2}]
-set slot [expr {($width - $noc_zone) / 4}]
-for {set column 0} {$column < 4} {incr column} {
-  set centre [expr {$noc_zone + ($column + 0.5) * $slot}]
-  set x [expr {round(($centre - $bank_height / 2) / $width_step) * $width_step}]
-  set low_y [expr {$band_middle - $bank_channel / 2 - $bank_width}]
-  set high_y [expr {$band_middle + $bank_channel / 2}]
-  place_macro -macro_name [lindex $line_banks [expr {2 * $column}]] -location [list $x $low_y] -orientation R270 -exact
-  place_macro -macro_name [lindex $line_banks [expr {2 * $column + 1}]] -location [list $x $high_y] -orientation R90 -exact
-}
-
-# Put each flat bank's M4 pins on an M5 and an M4 track, which place_macro cannot do for a turned macro
-# The pins of a turned bank are reached only by a via from M5 straight above them.
-foreach name $line_banks {
-  set inst [$block findInst $name]
-  set pin ""
-  foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set pin $iterm; break } }
-  set box [$pin getBBox]
-  set track [expr {round($bank_pin_track * $dbu)}]
-  set offset [expr {round($bank_pin_offset * $dbu)}]
-  set shift_x [expr {($offset - ([$box xMin] + [$box xMax]) / 2) % $track}]
-  set shift_y [expr {($offset - ([$box yMin] + [$box yMax]) / 2) % $track}]
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+set bank_y [expr {$band_middle - $bank_height / 2}]
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+lassign [master_size fakeregfile_128x64] fifo_width fifo_height
+set west_x [expr {$noc_zone + $fifo_width + $bank_gap}]
+set east_x [expr {$width - $bank_gap - 2 * $pair_width - $bank_gap}]
+set pair_x [list $west_x [expr {$west_x + $pair_width + $bank_gap}] $east_x [expr {$east_x + $pair_width + $bank_gap}]]
+foreach x $pair_x pair {0 1 2 3} {
+  place_macro -macro_name [lindex $line_banks [expr {2 * $pair}]] -location [list $x $bank_y] -orientation MY
+  place_macro -macro_name [lindex $line_banks [expr {2 * $pair + 1}]] -location [list [expr {$x + $bank_width + $bank_channel}] $bank_y] -orientation R0
 }
 
 # Place the NoC FIFOs at the west end of the band, pins toward the AXI pins
-lassign [master_size fakeregfile_128x64] fifo_width fifo_height
 set fifo_gap [expr {($band_height - 2 * $fifo_height) / 3}]
 place_macro -macro_name [lindex $fifos 0] -location [list $noc_zone [expr {$band_low + $fifo_gap}]] -orientation R0
 place_macro -macro_name [lindex $fifos 1] -location [list $noc_zone [expr {$band_low + 2 * $fifo_gap + $fifo_height}]] -orientation R0

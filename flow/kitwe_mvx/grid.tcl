@@ -42,10 +42,12 @@ add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.131 -pitch 1.3
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
-# Join the flat line-store banks' supply pins to the M6 straps
-# A turned bank's M4 supply stripes run upright, alongside the M5 straps, so they are reached by stacked cuts from M6.
+# Cross the line-store banks with dense M5 straps
+# Each bank draws about 6 mW through the M4 supply stripes that the M5 straps cross over its 16.7 um width.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid banks -layers {M4 M6}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.555 -pitch 1.35 -offset 1.0
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 # Cross the NoC buffers with dense M5 straps
 # Only two core straps of each rail cross a buffer's 8.4 um width, and their few cuts to M6 made the worst drop of the band.

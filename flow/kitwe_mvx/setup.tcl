@@ -10,7 +10,7 @@ set vts {RVT LVT SLVT}
 set macros {fakeram_256x128 fakeregfile_128x64}
 
 # The kit's register-file LEF starts its M4 supply stripes 0.024 um from the signal pins, closer than M4's end-of-line spacing, so the flow reads a copy whose stripes start where its M4 obstruction does.
-set macro_lefs [dict create fakeregfile_128x64 $build_dir/fakeregfile_128x64.lef fakeram_256x128 $build_dir/fakeram_256x128.lef]
+set macro_lefs [dict create fakeregfile_128x64 $build_dir/fakeregfile_128x64.lef]
 
 source flow/lib/kit.tcl
 source flow/lib/pins.tcl
@@ -24,16 +24,15 @@ set max_layer M7
 # Sizes in um
 set row_height 0.27
 set width_step 0.432
-# The band is 130 um high, so that the crossbar's horizontal buses pass the upright banks on M2 and M4 as well as M6.
+# The band is 107.46 um high and holds the upright 84 um line-store banks with 11.7 um to spare above and below.
 # A row count of 2 modulo 8 puts an M4 track through the inner-edge pins of the north partitions, as it does for the south ones.
 set band_rows 398
 set port_rows 4
 set part_channel 11.664
 set macro_halo 2.0
 set noc_zone 30.0
-set bank_channel 24.0
-set bank_pin_track 0.048
-set bank_pin_offset 0.012
+set bank_channel 16.0
+set bank_gap 4.0
 
 # Scan
 set core_chains {32 33 34}

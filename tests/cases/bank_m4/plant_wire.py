@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plant an M4 wire in a bank's cleared strip."""
+"""Plant an M4 wire inside a bank's pin edge."""
 
 import re
 import sys
@@ -41,15 +41,22 @@ def main():
             elif in_nets and planted is None and "+ ROUTED" in line and not line.rstrip().endswith(";"):
                 name, x, y, orientation = bank
 
-                # Place the wire along the pin edge, INSET_NM inside it, in the middle of the bank
+                # Place the wire INSET_NM inside the pin edge, half-way along it, on M4's own direction
                 if orientation == "E":
                     middle, edge_y = x + height // 2, y + width - INSET_NM
+                    start, end = middle - LENGTH_NM // 2, middle + LENGTH_NM // 2
                 elif orientation == "W":
                     middle, edge_y = x + height // 2, y + INSET_NM
+                    start, end = middle - LENGTH_NM // 2, middle + LENGTH_NM // 2
+                elif orientation == "N":
+                    edge_y = y + height // 2
+                    start, end = x + INSET_NM, x + INSET_NM + LENGTH_NM
+                elif orientation == "FN":
+                    edge_y = y + height // 2
+                    start, end = x + width - INSET_NM - LENGTH_NM, x + width - INSET_NM
                 else:
-                    print("plant wire: bank %s is placed %s, and only E and W are handled" % (name, orientation))
+                    print("plant wire: bank %s is placed %s, and only N, FN, E and W are handled" % (name, orientation))
                     return 2
-                start, end = middle - LENGTH_NM // 2, middle + LENGTH_NM // 2
                 writer.write("      NEW M4 ( %d %d ) ( %d %d )\n" % (start, edge_y, end, edge_y))
                 half = WIDTH_NM // 2
                 planted = (net, name, (start - half, edge_y - half, end + half, edge_y + half))
@@ -57,7 +64,7 @@ def main():
         print("plant wire: no placed %s or no routed net in %s" % (MASTER, source))
         return 2
     net, name, rect = planted
-    print("plant wire: net %s gets an M4 wire (%.3f %.3f) (%.3f %.3f) um in the strip of %s" % (
+    print("plant wire: net %s gets an M4 wire (%.3f %.3f) (%.3f %.3f) um inside the pin edge of %s" % (
         (net,) + tuple(value / 1000 for value in rect) + (name,)))
 
     # Write what the query must list
