@@ -71,7 +71,7 @@ if step eco_build make eco-part eco-top NUM="$threads"; then
   step eco_banned make check-eco-banned NUM="$threads"
   step eco_frozen make check-eco-frozen NUM="$threads"
   step eco_edge_eol make probe-edge-eol EDGE_EOL_DEFS=build/eco/kitwe_mvx/final.def
-  step eco_targets make check-eco-targets NUM="$threads"
+  listed eco_targets eco_targets make check-eco-targets NUM="$threads"
   listed eco_bank_m4 bank_m4 make check-eco-bank-m4 NUM="$threads"
 fi
 
