@@ -16,7 +16,9 @@ runs that closed it. Cases 31 and 32 came from the closing runs. Cases 33 to
 core-port registers, the new outline and the port-buffer rows) against the
 requirements and the plan alone. Cases 45 to 51 came from a fresh reading
 of the shortened line-store read pipeline, cases 52 to 55 from the last
-closing builds, and case 56 from the clean-checkout sign-off run. Where a case has no fix, the fourth column says why.
+closing builds, case 56 from the clean-checkout sign-off run, cases 57
+and 58 from the ECO's closing builds, and case 59 from the trial of upright
+line-store banks. Where a case has no fix, the fourth column says why.
 
 .. list-table::
    :header-rows: 1
@@ -228,10 +230,10 @@ closing builds, and case 56 from the clean-checkout sign-off run. Where a case h
        buses crossed the banks slowly (-260 ps at global route), and holding
        the NoC queues by their partitions overflowed the global route.
      - high
-     - Partitions 270.0 x 86.13 um; a 107.46 um band whose line-store banks
-       lie flat in two rows of four, each pair facing a crossbar channel;
-       pins of the turned banks put on tracks and a bank LEF copy with M4
-       clear along the pin edge. Die 551.664 x 282.42 um (1.95).
+     - Partitions 270.0 x 86.13 um and a 107.46 um band, whose line-store
+       banks first lay flat in two rows of four, each pair facing a crossbar
+       channel, and now stand upright at the ends of the band (case 34). Die
+       551.664 x 282.42 um (1.95).
      - ``make check-floorplan`` (aspect); run "Outline twice as wide as
        tall"
    * - 23
@@ -341,12 +343,13 @@ closing builds, and case 56 from the clean-checkout sign-off run. Where a case h
        ``fakeram_256x128`` would not fit the floorplan, and the late change
        may not move SRAMs.
      - high
-     - Not fixed in this release. The outline redesign for the slot's aspect
-       chose flat banks, and upright banks in a 107 um band missed the
-       crossbar timing by 260 ps. The memory views in use have no layout, and
-       sign-off's placement and macro checks pass them. An upright
-       arrangement is open work.
-     - none yet
+     - Fixed. The banks stand upright in pairs, two pairs at each end of the
+       107 um band, so the middle of the band is free of banks and only the
+       nets to the NoC port pass a group of them. Pairs spread across the band
+       had missed setup by 260 ps. The trial build met setup after the clock
+       trim with no router marker (run "Upright line-store banks at the ends
+       of the band").
+     - ``make check-floorplan`` (banks upright in facing pairs)
    * - 35
      - The bank LEF copy clears M4 0.3 um along the pin edge, so a top M4
        wire there passes the router but may overlap the obstruction of the
@@ -358,8 +361,10 @@ closing builds, and case 56 from the clean-checkout sign-off run. Where a case h
        and patches run inside the strip, up to 0.216 um deep, 371 of them
        across the view's VDD or VSS pins. 411 shapes stand 0.024 um from
        the obstruction, under its 0.072 um spacing. The ECO top has 4,972
-       and 410. The mend is case 34's: upright banks. Listed in
-       ``signoff/pending``.
+       and 410. Fixed with case 34: the upright banks are reached by M4
+       from their channel, the top reads the kit's own bank view, and the
+       trial build has no shape over its obstruction off its own pins and
+       none closer than its spacing.
      - ``make check-bank-m4``
    * - 36
      - The partitions sit 1.35 um (five rows) inside the die edge, not on it.
@@ -556,4 +561,15 @@ closing builds, and case 56 from the clean-checkout sign-off run. Where a case h
      - The pin buffer is chosen on the routed and extracted branch, among
        its own size and one on either side in each threshold. The registers
        are at 625.4 to 645.8 ps.
+     - ``make check-eco-targets`` (insertion)
+   * - 59
+     - When a partition branch is late after the kit update, the ECO's clock
+       stage removes the frozen trim's stage ahead of its pin buffer, and
+       that can take the branch up to 20 ps past its aim. Such a branch was
+       left early: on the upright-bank layout ``u_part1``'s core-port
+       registers came at 617.3 ps against the 620 ps window.
+     - medium
+     - A branch that ends early after the removal gets a delay stage sized to
+       its aim, as an early branch does. The trial ECO top has its core-port
+       registers at 625.4 to 646.3 ps.
      - ``make check-eco-targets`` (insertion)

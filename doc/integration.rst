@@ -27,9 +27,10 @@ buffers in all. The empty row keeps the rail of the last buffer row out of
 the partition abstract. The middle band between the two pairs is
 107.460 um high (398 rows) and holds the top's own logic: the line store,
 the scoreboard, the crossbar and the NoC port. The eight line-store banks
-lie flat in two rows of four and face each other across a 24 um channel
-that holds the crossbar stage. The NoC port's two data buffers sit at the
-west end of the band, next to the AXI pins.
+stand upright in pairs, two pairs at each end of the band, and the two banks
+of a pair face each other across a 16 um channel that holds their crossbar
+stage. The NoC port's two data buffers sit at the west end of the band, next
+to the AXI pins and the west pairs.
 
 =========================  ===========  ===========  ==============================================
 Region, south to north     From y (um)  Height (um)  Contents
@@ -315,15 +316,6 @@ Open items
   line-handoff goal, which sign-off's port-level bench cannot measure, and
   the tops' runs on the ``levels`` check that follows from it; the
   project's ``make check-line-handoff`` measures 10 cycles against 10.
-* The line-store banks are turned by 90 degrees, which a FinFET SRAM of this
-  kit could not be. A real memory in their place needs a new band floorplan.
-* The top's M4 enters the banks' pin edge by up to 0.216 um, where the
-  router's copy of the bank view is cleared and the kit's own view is
-  obstructed. ``make check-bank-m4`` finds 4,817 shapes (4,833 after the
-  ECO) over the kit view's obstruction off their own pins, 325 of them
-  across its supply pins, and 366 (387) closer to it than its 0.072 um
-  spacing. A memory with real layout there would short and space-fail
-  against them.
 * The NoC port does not read ``bresp`` or ``rresp``: the NoC must answer
   every transfer, and an error response is taken as done.
 * Every timing and power figure rests on typical-only SRAM views and is an

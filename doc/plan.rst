@@ -985,22 +985,16 @@ about 2, and the floorplan check accepts 1.9 to 2.1).
   spacing to them. Without it one M5 wire ended 29 nm from such a piece
   where the deck asks for 40 nm (``runs/partition_edge.rst``).
 * The middle band is 398 rows (107.46 um) high. The eight line-store banks
-  lie flat in two rows of four, one column for each pair of banks, and the
-  two banks of a column face each other across a 24 um crossbar gap that
-  holds the crossbar stage of both. A flat bank closes M1 to M4 over
-  16.7 um of the band's height instead of 84 um, so the crossbar's buses
-  pass above and below the banks on every layer (design review case 22).
-* A turned bank's M4 pins lie on a horizontal edge and are reached only by
-  a via from M5 straight above them. The floorplan moves each flat bank so
-  that its pins sit on M5 and M4 tracks, which ``place_macro`` cannot do
-  for a turned macro, and the top reads a copy of the bank LEF whose M4
-  obstruction and supply stripes stand 0.3 um clear of the pin edge
-  (``scripts/macro_lef.py --clear``). The bank has no layout of its own, so
-  the copy changes no shape in the GDS, but the top's M4 in that strip
-  overlaps the kit view's obstruction (``make check-bank-m4``, listed in
-  ``signoff/pending``). Its M4 supply stripes run upright
-  once the bank is turned, so they are joined to the M6 straps by stacked
-  cuts.
+  stand upright in pairs, the two banks of a pair mirrored so that their
+  pins face each other across a 16 um channel that holds the crossbar stage
+  of both. Two pairs stand at the west end of the band, next to the NoC
+  buffers, and two at the east end, the pairs of a group 4 um apart. The
+  middle 300 um of the band holds no bank, so the crossbar's buses cross it
+  on every layer, and only the nets to the NoC port pass a group of banks,
+  on M6 and in the 11.7 um above and below it (run "Upright line-store
+  banks at the ends of the band"). The banks are read through the kit's
+  own view, and dense M5 straps (1.35 um pitch) cross each bank and join
+  its M4 supply stripes to the M6 straps.
 * A 30 um zone at the west end of the band holds the NoC port, with both
   ``fakeregfile_128x64`` upright and their pins toward the AXI pins.
 * The AXI pins, ``noc_clk`` and ``noc_rst_n`` (276 pins) are spread over the
@@ -1009,8 +1003,10 @@ about 2, and the floorplan check accepts 1.9 to 2.1).
 * ``core_clk`` is on M7 at the middle of the north edge, over the channel,
   and ``core_rst_n`` is on M5 on the north edge 2 um east of it.
 
-Three outlines were judged at placement and global route before this one
-was chosen (run "Outline twice as wide as tall"):
+The outlines below were judged at placement and global route (runs "Outline
+twice as wide as tall" and "Upright line-store banks at the ends of the
+band"). The flat banks were built until the upright banks at the ends of the
+band replaced them:
 
 ======================================================  ========================  ============================================
 Band                                                    Global route              Setup after the route (flow, SS)
@@ -1021,7 +1017,9 @@ Upright banks, 107 um                                   passes                  
 Upright banks, 107 um, queues held by their partitions  fails (3,335 tracks of
                                                         overflow)
 Flat banks, 107 um                                      passes                    -49 ps on the core-port outputs only, with
-                                                                                  0 router markers
+                                                                                  0 router markers; banks turned by 90 degrees
+Upright banks at the ends of the band, 107 um           passes                    -13.7 ps on core inputs before the clock
+                                                                                  trim and +15.7 ps after it, 0 router markers
 ======================================================  ========================  ============================================
 
 The top reads two changed views. The partition's LEF is written with every
@@ -1130,7 +1128,7 @@ M1     rails              0.018 um    0.54 um     both
 M2     rails              0.018 um    0.54 um     both
 M5     straps             0.12 um     2.7 um      partition
 M5     straps             0.12 um     5.4 um      top
-M5     straps             0.12 um     1.35 um     top, over the NoC buffers
+M5     straps             0.12 um     1.35 um     top, over the NoC buffers and line-store banks
 M6     straps, pins       0.288 um    5.4 um      both (partition supply pins)
 M6     one VSS strap      0.288 um    n/a         top, north port-buffer rows
 M7     straps             0.544 um    10.8 um     top, in the band and the channels
@@ -1156,7 +1154,8 @@ and M7 carries none of the top's signals over a partition. In the band and
 the channels the M7 straps stay 10.8 um apart to leave the top's signals
 their M7 tracks. Each NoC buffer is crossed by M5 straps 1.35 um apart,
 because only two core straps of each rail cross its 8.4 um width and their
-few cuts to M6 gave the band's worst drop. M8 and M9 carry power only, so
+few cuts to M6 gave the band's worst drop, and each line-store bank alike,
+because it draws about 6 mW through the straps that cross its 16.7 um width. M8 and M9 carry power only, so
 their straps are 2 um wide, the widest the layers allow. The M6 to M7 vias
 are spaced 0.078 um and the M8 to M9 vias 0.114 um, because the default via
 arrays break the kit's spacing rules.

@@ -100,6 +100,10 @@ Clean make signoff ad177e4   partition  final   +11.8, 0           n/a          
 Clean make signoff ad177e4   top        final   +14.5, 0           met          +6.2      n/a       0    6,880      `Release sign-off`_
 Clean make signoff ad177e4   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_
 Clean make signoff ad177e4   ECO top    final   +18.8, 0           met          +9.2      n/a       0    7,010      `Release sign-off`_
+No placer buffers, flat      top        route   +22.9, 0           +172.8       +7.3      0         0    5,997      `Upright banks`_
+Upright banks                top        route   +5.1, 0            +211.2       +5.7      0         0    7,373      `Upright banks`_
+Upright, no placer buffers   top        route   -13.7, -0.43 ns    +206.1       +5.6      0         0    6,623      `Upright banks`_
+Upright, no placer buffers   top        edge    +15.7, 0           +171.6       +5.6      n/a       0    6,624      `Upright banks`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
@@ -158,3 +162,4 @@ functional runs (testbench, coverage and mutants) are recorded in
 .. _Partition edge: partition_edge.rst
 .. _Release sign-off: release.rst
 .. _Top noise cures: top_noise_cures.rst
+.. _Upright banks: upright_banks.rst
