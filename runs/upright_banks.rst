@@ -98,12 +98,22 @@ The remaining miss is one core input, ``enc2_cmt_data[103]`` through its port
 buffer and three hold buffers of ``u_part2`` into the commit word register.
 It is listed in ``signoff/pending`` as ``eco_targets``.
 
-Not checked here
-----------------
+Sign-off of the trial top
+-------------------------
 
-The whole sign-off of the new layout, its static IR drop and the deck's DRC
-come from the release run (`Release sign-off`_). The upright banks in the
+``signoff run signoff/kitwe_mvx.toml --only
+macros,grid,ir,drc,slack,electrical,routing,placement`` on the P and U build
+passed all eight groups: setup +40.1 ps and hold +5.7 ps, static IR drop
+1.67% on VDD and 1.33% on VSS (1.94% and 1.18% with the flat banks), the
+deck's DRC on its windows, the macro and grid checks with the kit's own bank
+view, and routing. The whole sign-off of the committed layout, and of its ECO,
+comes from the release run (`Release sign-off`_). The upright banks in the
 spread pairs of the earlier trial were not built again with the placer's
 buffers left out.
+
+The remaining ECO miss points at the partition: ``u_part2/input6``, the
+partition's own buffer of ``cmt_data[103]``, stands 42 um from its pin, so
+the top's ``BUFx2`` port buffer drives 9 fF with a 75 ps edge. Placing the
+partition's core-port input buffers at their pins was not tried.
 
 .. _Release sign-off: release.rst
