@@ -2,35 +2,35 @@ name,figure,value
 kitwe_mvx,bench_candidate_latency_cycles,12
 kitwe_mvx,bench_cycles_per_list,3.905
 kitwe_mvx,bench_line_handoff_port_cycles,83
-kitwe_mvx,cell_area_um2,6879.89
+kitwe_mvx,cell_area_um2,6623.58
 kitwe_mvx,core_area_um2,155801
 kitwe_mvx,die_area_um2,155801
 kitwe_mvx,excepted_endpoints,498
 kitwe_mvx,exceptions,25
-kitwe_mvx,hold_slack_ns,0.00616
+kitwe_mvx,hold_slack_ns,0.005683
 kitwe_mvx,max_delays_ns,0.714
 kitwe_mvx,period_ns,0.714
-kitwe_mvx,power_mw,464.214
-kitwe_mvx,setup_slack_ns,0.014467
+kitwe_mvx,power_mw,464.153
+kitwe_mvx,setup_slack_ns,0.040145
 kitwe_mvx,synth_cells,32303
 kitwe_mvx,timed_endpoints,39280
-kitwe_mvx,wire_length_um,957290
+kitwe_mvx,wire_length_um,1.14618e+06
 kitwe_mvx_eco,bench_candidate_latency_cycles,12
 kitwe_mvx_eco,bench_cycles_per_list,3.905
 kitwe_mvx_eco,bench_line_handoff_port_cycles,83
-kitwe_mvx_eco,cell_area_um2,7010.47
+kitwe_mvx_eco,cell_area_um2,6755.15
 kitwe_mvx_eco,core_area_um2,155801
 kitwe_mvx_eco,die_area_um2,155801
 kitwe_mvx_eco,excepted_endpoints,498
 kitwe_mvx_eco,exceptions,25
-kitwe_mvx_eco,hold_slack_ns,0.009242
+kitwe_mvx_eco,hold_slack_ns,0.008219
 kitwe_mvx_eco,max_delays_ns,0.714
 kitwe_mvx_eco,period_ns,0.714
-kitwe_mvx_eco,power_mw,464.381
-kitwe_mvx_eco,setup_slack_ns,0.018755
+kitwe_mvx_eco,power_mw,464.279
+kitwe_mvx_eco,setup_slack_ns,0.011015
 kitwe_mvx_eco,synth_cells,32303
 kitwe_mvx_eco,timed_endpoints,39280
-kitwe_mvx_eco,wire_length_um,963516
+kitwe_mvx_eco,wire_length_um,1.15064e+06
 kitwe_part,bench_candidate_latency_cycles,12
 kitwe_part,bench_cycles_per_list,3.905
 kitwe_part,bench_line_handoff_port_cycles,83
