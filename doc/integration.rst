@@ -110,18 +110,18 @@ latency.
 The table gives the arrivals that ``make check-insertion`` measured through
 both levels at the slow corner, on the final netlists and parasitics of the
 clean-checkout ``make signoff`` run (``runs/release.rst``). The latest sink
-is a register of ``u_part2`` at 642.5 ps, against the cap of 650 ps. Every
+is a register of ``u_part1`` at 644.3 ps, against the cap of 650 ps. Every
 partition's core-port registers lie within 10.1 ps of their mean. With the
-5% late derate the latest arrival is 683.9 ps.
+5% late derate the latest arrival is 685.5 ps.
 
 =====================  ====================  =========================  ==================
 Sinks                  ``core_clk`` pin      Core-port registers        All sinks, latest
 =====================  ====================  =========================  ==================
-``u_part0``            366.6 ps              624.9 to 641.2 ps          641.4 ps
-``u_part1``            368.7 ps              625.7 to 642.1 ps          642.2 ps
-``u_part2``            368.9 ps              626.0 to 642.4 ps          642.5 ps
-``u_part3``            361.9 ps              624.9 to 641.3 ps          641.4 ps
-Top registers                                                           603.7 ps
+``u_part0``            362.7 ps              626.3 to 642.7 ps          642.8 ps
+``u_part1``            370.7 ps              627.8 to 644.2 ps          644.3 ps
+``u_part2``            363.0 ps              626.6 to 643.0 ps          643.2 ps
+``u_part3``            363.6 ps              626.7 to 643.0 ps          643.2 ps
+Top registers                                                           621.3 ps
 =====================  ====================  =========================  ==================
 
 After the kit-update ECO the same measurement gives:
@@ -129,15 +129,15 @@ After the kit-update ECO the same measurement gives:
 =====================  ====================  =========================  ==================
 Sinks                  ``core_clk`` pin      Core-port registers        All sinks, latest
 =====================  ====================  =========================  ==================
-``u_part0``            362.5 ps              628.6 to 645.6 ps          646.1 ps
-``u_part1``            360.3 ps              625.1 to 642.1 ps          642.5 ps
-``u_part2``            360.5 ps              625.5 to 642.5 ps          642.9 ps
-``u_part3``            356.2 ps              624.1 to 641.1 ps          641.5 ps
-Top registers                                                           629.9 ps
+``u_part0``            353.6 ps              625.8 to 642.8 ps          643.2 ps
+``u_part1``            362.3 ps              626.8 to 643.9 ps          644.3 ps
+``u_part2``            353.6 ps              625.4 to 642.5 ps          642.9 ps
+``u_part3``            356.6 ps              629.3 to 646.3 ps          646.7 ps
+Top registers                                                           647.2 ps
 =====================  ====================  =========================  ==================
 
-The top's own registers arrive between 540.6 and 603.7 ps in the frozen
-design (561.4 to 629.9 ps after the ECO), ahead of the partitions' mean of
+The top's own registers arrive between 585.8 and 621.3 ps in the frozen
+design (609.3 to 647.2 ps after the ECO), ahead of the partitions' mean of
 631.3 ps. The flow's clock-trim
 stage puts one buffer stage in front of each partition's ``core_clk`` pin
 after routing, because the routed tree reached the core-port registers at
@@ -195,7 +195,7 @@ your bumps as its sources.
 
 The static drop is limited to 3% per rail in all, shared as 2.4% at the top
 and 0.6% in each partition. The top's sign-off run measures
-1.94% on VDD and 1.18% on VSS (1.95% and 1.18% after the ECO). The partition's sign-off run measures 0.580% on VSS and
+1.94% on VDD and 1.39% on VSS (1.95% and 1.39% after the ECO). The partition's sign-off run measures 0.580% on VSS and
 0.576% on VDD, with ideal supplies at its M6 strap pins. The SRAM power in
 both runs is a fixed figure per macro from the sign-off configuration, so
 both drops are estimates.
@@ -295,14 +295,15 @@ for you:
 
 * The outline, pins, pin order, SRAM placement and power grid are as frozen
   at both levels (``make check-eco-frozen``).
-* 15,719 banned instances in the partition and 8,817 in the top are
+* 15,719 banned instances in the partition and 9,568 in the top are
   swapped for allowed cells of the same function. No banned instance is
   left (``make check-eco-banned``).
-* Each partition's clock branch loses the frozen trim's delay stage, and
-  its pin buffer is chosen again on the routed branch (``u_part0``
-  ``BUFx8``, ``u_part1`` and ``u_part2`` ``BUFx12``, ``u_part3`` ``BUFx4``
-  LVT), so the core-port registers are at 624.1 to 645.6 ps and the
-  insertion delay at most 646.1 ps (flat timing of the ECO levels).
+* Each partition's clock branch loses the frozen trim's delay stage, a
+  branch that this takes past its aim gets a delay stage sized to it
+  (``u_part1`` and ``u_part3``), and the pin buffer is chosen again on the
+  routed branch (``u_part3`` ``BUFx2`` LVT), so the core-port registers are
+  at 625.4 to 646.3 ps and the insertion delay at most 647.2 ps (flat timing
+  of the ECO levels).
 * Timing views, SPEF and netlists of the ECO levels are those of
   ``build/handoff/eco/``. Their SPEF is extracted with the update's rules.
 
@@ -316,6 +317,14 @@ Open items
   line-handoff goal, which sign-off's port-level bench cannot measure, and
   the tops' runs on the ``levels`` check that follows from it; the
   project's ``make check-line-handoff`` measures 10 cycles against 10.
+* In the release run the ECO top failed sign-off's ``routing`` check on
+  three M2 end-of-line markers at one place. The ECO stages now mend the
+  router's last markers, and the ECO top rebuilt that way passes
+  ``routing``, but the ECO levels have not been signed off in one clean
+  run since.
+* Flat timing of the ECO databases misses setup at SS by 0.7 ps on one core
+  input (``enc2_cmt_data[103]`` into ``u_part2``). The frozen databases
+  meet it with +5.8 ps.
 * The NoC port does not read ``bresp`` or ``rresp``: the NoC must answer
   every transfer, and an error response is taken as done.
 * Every timing and power figure rests on typical-only SRAM views and is an

@@ -230,3 +230,32 @@ The ECO's project checks and the sign-off of both ECO levels on this layout
 are those of the clean run of ``ad177e4`` (`Release sign-off`_): flat func
 SS setup +1.9 ps, FF hold +9.3 ps, insertion 646.1 ps, and ``SIGNOFF OPEN``
 with 28 passed at both ECO levels.
+
+ECO of the upright-bank layout
+------------------------------
+
+The release run of ``22baa4d`` took the update on the top with upright
+line-store banks (``runs/upright_banks.rst``); the partition and its ECO are
+unchanged. The frozen top held 9,568 banned instances, 565 of them SLVT
+flip-flops, and the ECO left none (0 of 53,873 in the final netlist). Core_clk
+slack of the top from the ECO's stage reports, setup at SS and hold at the
+worse corner, in ps:
+
+==========================  ================
+Step                        Top
+==========================  ================
+Frozen, kit's RC            +7.0 / +5.6
+Frozen, update's RC         -4.0 / +5.4
+Banned cells swapped        -33.5 / +10.2
+After repair and clocks     +5.4 / +10.2
+Sign-off                    +11.0 / +8.2
+==========================  ================
+
+The clock stage removed each partition branch's trim stage and gave
+``u_part1`` and ``u_part3``, which the removal took past their aims, a delay
+stage back (design review case 59). Sign-off of the ECO top failed
+``routing`` on three M2 end-of-line markers that the clock stage had left.
+With ``466d254`` the ECO stages mend such markers and stop on any left; the
+top rebuilt that way passed ``routing`` (``runs/release.rst``). Flat timing of
+the ECO databases misses setup at SS by 0.7 ps on one core input, listed as
+``eco_targets``.

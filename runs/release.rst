@@ -1,6 +1,114 @@
 Release 1.0 sign-off
 ====================
 
+Clean-checkout run of ``22baa4d``
+---------------------------------
+
+A fresh clone of commit ``22baa4d`` ran ``THREADS=8 make signoff`` on this
+machine (``scripts/signoff.sh``), in a folder beside the project's own so
+that the lock comparison applies, with an empty environment and an empty
+home folder. Nothing was edited or moved in the clone. The run took
+2 h 43 min. It is the release run of the top with upright line-store banks
+and without the placer's own buffers (`Upright banks`_); the partition is
+unchanged, with a final DEF byte-identical to that of the ``ad177e4`` run,
+and the top's final DEF is byte-identical to that of the trial build.
+
+=========================  ==========  =====================================
+Step                       Time        Outcome
+=========================  ==========  =====================================
+build (both levels, GDS)   611 s       passed
+``kitwe_part`` sign-off    1,337 s     ``SIGNOFF OPEN``, 27 passed
+``kitwe_mvx`` sign-off     2,913 s     ``SIGNOFF OPEN``, 27 passed
+floorplan, route           8 s         passed
+edge wire ends             9 s         passed, no end under 0.040 um
+flat timing, insertion     48 s        passed
+targets                    9 s         passed
+scan shift, reset          124 s       passed
+line handoff               2 s         passed, 10 cycles against 10
+bank pin edges             9 s         passed, no shape against the kit view
+ECO build (both levels)    401 s       passed
+``kitwe_part_eco``         1,156 s     ``SIGNOFF OPEN``, 28 passed
+``kitwe_mvx_eco``          2,887 s     ``SIGNOFF FAIL``, 27 passed, routing
+ECO banned, frozen         23 s        passed
+ECO edge wire ends         11 s        passed, no end under 0.040 um
+ECO targets                154 s       open, listed (``eco_targets``)
+ECO bank pin edges         14 s        passed
+hand-off views             47 s        passed
+=========================  ==========  =====================================
+
+The partition, the top and the ECO partition are open only on the
+line-handoff goal (a ``tool:`` row), and the top also on ``levels``, which
+follows from it. Both tops passed ``drc`` (325 of the die's 1,624 windows),
+``lvs``, ``macros`` with the kit's own bank view, and ``ir``. The ECO top
+failed ``routing`` on three ``Lef58EolKeepOut`` markers on M2 at one place
+(268.435, 170.8 um), where net ``_18390_`` ends beside a register of
+``u_line_store.g_bank[2]``. The ECO's clock stage had routed its changes
+again and left two router markers there, and unlike the frozen stages it did
+not mend them. ``signoff run --release`` was not run, because no level
+passes.
+
+Sign-off figures (``runs/signoff.csv``), slack at SS for setup and the
+worst corner for hold:
+
+=================================  ==============  ==============  ==================  ==============
+Figure                             ``kitwe_part``  ``kitwe_mvx``   ``kitwe_part_eco``  ``kitwe_mvx_eco``
+=================================  ==============  ==============  ==================  ==============
+Setup slack at SS, func            +11.8 ps        +40.1 ps        +7.4 ps             +11.0 ps
+Hold slack, worst corner           +8.0 ps         +5.7 ps         +9.0 ps             +8.2 ps
+Setup slack at SS, shift           +6,540 ps       +206 ps         +6,517 ps           +189 ps
+Static IR drop, VDD and VSS        0.576%, 0.580%  1.94%, 1.39%    0.576%, 0.580%      1.95%, 1.39%
+Mutants caught (all, control)      93.3%, 95%      96.7%, 80%      93.3%, 95%          96.7%, 80%
+Line and branch coverage           99.8%, 99.6%    99.7%, 99.2%    99.8%, 99.6%        99.7%, 99.2%
+Power at SS                        87.4 mW         464.2 mW        87.5 mW             464.3 mW
+Cell area, top's own               8,740.8 um2     6,623.6 um2     8,851.0 um2         6,755.1 um2
+Placed cells (fill left out)       58,950          51,885          60,449              53,859
+=================================  ==============  ==============  ==================  ==============
+
+Project checks of the same run:
+
+=============================  ===========================================  ===========================================
+Check                          Frozen levels                                ECO levels
+=============================  ===========================================  ===========================================
+flat timing                    func SS +5.8 ps, FF hold +5.6 ps; shift      func SS -0.7 ps (listed), FF hold +8.3 ps;
+                               SS +184.6 ps, FF hold +5.6 ps                shift SS +158.2 ps, FF hold +8.3 ps
+insertion                      644.3 ps; core-port registers 626.3 to       647.2 ps; core-port registers 625.4 to
+                               644.2 ps                                     646.3 ps
+SLVT share                     13.60% and 27.95%                            13.19% and 26.31%
+partition utilization          66.7%                                        67.1%
+channels, aspect               11.664 um; floorplan check passes            unchanged (``check-eco-frozen``)
+scan shift                     8 partition and 36 top chains shift          every chain shifts
+four-state reset               every control output known                   every control output known
+line handoff                   10 cycles, both cases                        RTL unchanged
+edge wire ends                 none under 0.040 um                          none under 0.040 um
+banned cells                   n/a                                          0 of 60,456 and 0 of 53,873
+bank pin edges                 no shape over the kit view or near it        none
+=============================  ===========================================  ===========================================
+
+Against the ``ad177e4`` run, the top gained 25.6 ps of setup in sign-off and
+lost 0.5 ps of hold, its IR drop is 1.94% on VDD as before and 1.39% on VSS
+(1.18%), and its cell area fell by 256 um2. Flat timing kept +5.8 ps of setup
+at SS (+7.7 before). The design as placed holds 300,055 cells (``make
+cell-breakdown`` on the run's build: four partitions of 60,939 and the top's
+56,299), against 302,334. ``make pictures`` on the same build redrew the
+top's routed layout, floorplan, congestion map and IR maps.
+
+CI on a clean clone of ``fc0fc40``, which adds only records to the run's
+commit, passed 31 of 31 in 34 minutes on 5 threads while the run went on.
+
+After the run, ``466d254`` has both ECO stages mend the router's last
+markers by moving the cells beside them, as the frozen stages do, and stop
+on any left. In a copy of the run's build, ``make eco-part eco-top`` with it
+gave the same ECO partition (byte-identical final DEF); the ECO stage of the
+top moved two cells for its two markers and the clock stage ended with
+none. ``signoff run signoff/kitwe_mvx_eco.toml`` on that top alone passed
+28 checks, ``routing`` among them, and failed ``levels`` and ``record``
+only because its folder held no run of the ECO partition, so its power
+(114.4 mW) leaves the partitions out. Setup and hold slack were unchanged
+(+11.0 ps, +8.2 ps). Its ECO checks pass but flat timing, which misses by
+1.0 ps on the same input (``eco_targets``).
+
+.. _Upright banks: upright_banks.rst
+
 Clean-checkout run of ``ad177e4``
 ---------------------------------
 

@@ -104,6 +104,11 @@ No placer buffers, flat      top        route   +22.9, 0           +172.8       
 Upright banks                top        route   +5.1, 0            +211.2       +5.7      0         0    7,373      `Upright banks`_
 Upright, no placer buffers   top        route   -13.7, -0.43 ns    +206.1       +5.6      0         0    6,623      `Upright banks`_
 Upright, no placer buffers   top        edge    +15.7, 0           +171.6       +5.6      n/a       0    6,624      `Upright banks`_
+Clean make signoff 22baa4d   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
+Clean make signoff 22baa4d   top        final   +40.1, 0           met          +5.7      n/a       0    6,624      `Release sign-off`_
+Clean make signoff 22baa4d   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_
+Clean make signoff 22baa4d   ECO top    final   +11.0, 0           met          +8.2      n/a       0    6,755      `Release sign-off`_
+ECO marker mend 466d254      ECO top    final   +11.0, 0           met          +8.2      n/a       0    6,755      `Release sign-off`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
@@ -112,6 +117,10 @@ global route on. DRC is the count of the router's markers after detailed
 routing, and in the sign-off rows (stage ``final``) the count of
 sign-off's DRC deck markers. Cell area is in um2, without SRAMs and partitions, and includes the
 scan flops and the buffers of repair.
+
+The ``22baa4d`` ECO top row failed sign-off's ``routing`` check on three M2
+end-of-line markers; the ``466d254`` row is that top rebuilt with the ECO's
+marker mend and signed off alone, which passed ``routing``.
 
 The edge-margin ``final`` rows come from ``signoff run --only
 drc,slack,routing`` on each top, not a whole sign-off.

@@ -103,10 +103,11 @@ Sign-off of the trial top
 
 ``signoff run signoff/kitwe_mvx.toml --only
 macros,grid,ir,drc,slack,electrical,routing,placement`` on the P and U build
-passed all eight groups: setup +40.1 ps and hold +5.7 ps, static IR drop
-1.67% on VDD and 1.33% on VSS (1.94% and 1.18% with the flat banks), the
-deck's DRC on its windows, the macro and grid checks with the kit's own bank
-view, and routing. The whole sign-off of the committed layout, and of its ECO,
+passed all eight groups: setup +40.1 ps and hold +5.7 ps, the deck's DRC on
+its windows, the macro and grid checks with the kit's own bank view, routing,
+and static IR drop. Its drop, 1.67% on VDD and 1.33% on VSS, leaves out the
+partitions' power, since that folder held no run of the partition; the
+release run, which has it, reads 1.94% and 1.39%. The whole sign-off of the committed layout, and of its ECO,
 comes from the release run (`Release sign-off`_). The upright banks in the
 spread pairs of the earlier trial were not built again with the placer's
 buffers left out.

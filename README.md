@@ -14,21 +14,25 @@ motion and writes compressed motion. The design is implemented in ASAP7 at
 
 ## Release 1.0
 
-**Status: not signed off.** A clean checkout of commit `ad177e4` ran
-`make signoff` (`runs/release.rst`). All four levels end `SIGNOFF OPEN`:
-the partition and the top with 27 checks passed, the ECO partition and the
-ECO top with 28. At every level the only open item is the line-handoff
-goal, which sign-off's bench cannot measure, since the interval ends
-inside the top (a `tool:` row; `make check-line-handoff` stands in and
-measures 10 cycles against 10), and at the tops the `levels` check that
-follows from it. Every project check of the frozen and ECO levels passed
-in that run but the bank pin-edge check (`make check-bank-m4`), a miss
-listed in `signoff/pending`, and `make handoff` wrote the views of all four
-databases. No level gives `SIGNOFF PASS`, so `signoff run --release` was
-not run. This run follows the release run of `0ced660`: the top is now
-built with the repair's noise cures off and longer partition-edge
-obstructions (`runs/top_noise_cures.rst`), which took 15,197 cells out of
-the design.
+**Status: not signed off.** A clean checkout of commit `22baa4d` ran
+`make signoff` (`runs/release.rst`). The partition, the top and the ECO
+partition end `SIGNOFF OPEN`, with 27, 27 and 28 checks passed. Their only
+open item is the line-handoff goal, which sign-off's bench cannot measure,
+since the interval ends inside the top (a `tool:` row; `make
+check-line-handoff` stands in and measures 10 cycles against 10), and at the
+top the `levels` check that follows from it. The ECO top ended `SIGNOFF
+FAIL` with 27 passed: its clock stage left three end-of-line markers on M2
+at one place, which `routing` failed. Commit `466d254` makes the ECO stages
+mend such markers as the frozen stages do; the ECO top rebuilt with it from
+the run's frozen databases is described under "What is open". Every project
+check of the frozen levels passed, and of the ECO levels all but the flat
+timing of `make check-eco-targets` (func SS -0.7 ps on one core input, listed
+in `signoff/pending`). `make handoff` wrote the views of all four databases.
+No level gives `SIGNOFF PASS`, so `signoff run --release` was not run. This
+run follows the release run of `ad177e4`: the line-store banks now stand
+upright at the ends of the band, read through the kit's own view, and the
+top's placement keeps none of the placer's own buffers
+(`runs/upright_banks.rst`).
 
 ## Outline
 
@@ -44,51 +48,51 @@ goals hold it.
 ## Targets and results
 
 Figures come from the clean-checkout `make signoff` run of commit
-`ad177e4` (`runs/release.rst`; sign-off figures also in
+`22baa4d` (`runs/release.rst`; sign-off figures also in
 `runs/signoff.csv`). Slack is at the slow corner (SS) for setup and the worst corner
 for hold, with 5% derates and 10% on the typical-only SRAM views, so every
 figure that touches an SRAM is an estimate.
 
 | Item | Target | Frozen design | After the kit-update ECO | Status |
 |---|---|---|---|---|
-| core_clk setup and hold | 1.40 GHz (714 ps) | partition +11.8 ps / +8.0 ps; top +14.5 ps / +6.2 ps (sign-off) | partition +7.4 ps / +9.0 ps; top +18.8 ps / +9.2 ps (sign-off) | met |
+| core_clk setup and hold | 1.40 GHz (714 ps) | partition +11.8 ps / +8.0 ps; top +40.1 ps / +5.7 ps (sign-off) | partition +7.4 ps / +9.0 ps; top +11.0 ps / +8.2 ps (sign-off) | met |
 | noc_clk setup and hold | 1.00 GHz | met in sign-off (top) | met in sign-off (top) | met |
-| Scan shift | 100 MHz, every chain | shift mode met at both levels (top +303 ps); 8 partition and 36 top chains shift (`make check-scan`) | shift met (top +274 ps); every chain shifts | met |
-| Flat timing of both levels | no negative slack | func SS +7.7 ps, FF hold +6.2 ps, shift met | func SS +1.9 ps, FF hold +9.3 ps, shift met | met |
-| core_clk insertion | at most 650 ps, core-port registers at 620 to 650 ps | 642.5 ps; registers 624.9 to 642.4 ps | 646.1 ps; registers 624.1 to 645.6 ps | met |
+| Scan shift | 100 MHz, every chain | shift mode met at both levels (top +206 ps); 8 partition and 36 top chains shift (`make check-scan`) | shift met (top +189 ps); every chain shifts | met |
+| Flat timing of both levels | no negative slack | func SS +5.8 ps, FF hold +5.6 ps, shift met | func SS -0.7 ps on one core input, FF hold +8.3 ps, shift met | met frozen; ECO missed, listed (`eco_targets`) |
+| core_clk insertion | at most 650 ps, core-port registers at 620 to 650 ps | 644.3 ps; registers 626.3 to 644.2 ps | 647.2 ps; registers 625.4 to 646.3 ps | met |
 | Core-port and NoC port delays | 290 ps and 500 ps | in the constraints, met in sign-off | same | met |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.580% (worst rail); top 1.94% (VDD) and 1.18% (VSS) | partition 0.580%; top 1.95% (VDD) and 1.18% (VSS) | met |
-| SLVT share | at most 32% of cells per level | 13.60% and 24.05% | 13.19% and 23.67% | met |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.580% (worst rail); top 1.94% (VDD) and 1.39% (VSS) | partition 0.580%; top 1.95% (VDD) and 1.39% (VSS) | met |
+| SLVT share | at most 32% of cells per level | 13.60% and 27.95% | 13.19% and 26.31% | met |
 | Partition utilization | 63%, check band 61% to 71% | 66.7% | 67.1% | met |
 | Outline | aspect 1.9 to 2.1, channels at most 12 um | 1.95, 11.664 um | unchanged (`make check-eco-frozen`, sign-off `frozen`) | met |
 | Candidate throughput | one list per lane every 4 cycles | 3.905 cycles per list | RTL unchanged | met |
 | Request to candidate set | at most 12 cycles | 12 cycles | RTL unchanged | met |
 | Line handoff | at most 10 cycles | 10 cycles at `u_part{k+1}/ls_data` (`make check-line-handoff`); sign-off's bench prints no figure | RTL unchanged | met by the project's check, open in sign-off (`tool:`) |
-| Router markers, DRC, LVS | none | 0 router markers; `drc`, `lvs` and `routing` pass at both levels; no top M5 wire end under 0.040 um from a partition supply shape (`make probe-edge-eol`) | same at both ECO levels | met |
+| Router markers, DRC, LVS | none | 0 router markers; `drc`, `lvs` and `routing` pass at both levels; no top M5 wire end under 0.040 um from a partition supply shape (`make probe-edge-eol`); no top M4 shape over the kit's bank view or closer than its spacing (`make check-bank-m4`) | partition as frozen; ECO top `routing` failed on 3 M2 end-of-line markers at one place, `drc` and `lvs` passed | met frozen; ECO top missed in the run |
 | Testbench, coverage | every run, 90% of lines and branches | every run passes; 99.8% / 99.6% and 99.7% / 99.2% | same in the ECO runs | met |
 | Mutants | per the limits | partition 93.3% (control 95%), top 96.7% (control 80%) | same at both ECO levels | met |
 | Equivalence | last netlist equal to the RTL | proved at both levels (sign-off `equiv`) | proved at both ECO levels | met |
 | Reset | no control output unknown after reset | every control output known (`make check-reset-x`) | same | met |
-| Banned cells | none after the update | n/a | 0 of 60,456 and 0 of 55,178 (`make check-eco-banned`) | met |
+| Banned cells | none after the update | n/a | 0 of 60,456 and 0 of 53,873 (`make check-eco-banned`) | met |
 | SRAMs, outline, pins, grid | unchanged by the ECO | n/a | unchanged (`make check-eco-frozen`; sign-off `frozen`) | met |
 
 | Level | Synthesized cells | Placed cells, fill left out | Flip-flops |
 |---|---|---|---|
 | `kitwe_part` | 50,770 | 60,939 | 13,558 |
-| `kitwe_mvx` (own logic) | 32,303 | 58,578 | 7,118 |
-| As placed, four partitions and the top | 235,383 | 302,334 | |
+| `kitwe_mvx` (own logic) | 32,303 | 56,299 | 7,118 |
+| As placed, four partitions and the top | 235,383 | 300,055 | |
 
 `LANES` is 1 (`runs/lanes_choice.rst`). Placed counts are those of the
 final stage (`make cell-breakdown` on the run's build). The design is
 above the plan's 260,000: the partition's own repair, hold, port and clock
-cells, and 15,460 repair buffers on the top's long wires
-(`runs/closure.rst`, `runs/top_noise_cures.rst`).
+cells, and 14,522 repair buffers on the top's long wires
+(`runs/closure.rst`, `runs/top_noise_cures.rst`, `runs/upright_banks.rst`).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as CI runs them (on a clean clone of `cd1a970`, 31 passed in 24 minutes on 14 threads; the aim is 30) |
+| `make ci` | the landing checks, as CI runs them (on a clean clone of `fc0fc40`, 31 passed in 34 minutes on 5 threads beside a sign-off run, and in 24 minutes on 14 threads for `cd1a970`; the aim is 30) |
 | `make signoff` | every level to GDS, the sign-off command at each level, the project's checks, the ECO levels, their sign-off and checks, and the hand-off views |
 | `make flow` | synthesis and placement of both levels, the partition through routing for its views |
 | `make route-part`, `make route-top` | clock tree, global and detailed routing of a level |
@@ -155,24 +159,31 @@ committed files.
   line-store port of the partition below: 10 cycles against 10, also for
   the row-0 end runs of 128-wide last CUs that its `handoff` case adds
   (design review case 48).
-* The line-store banks lie turned by 90 degrees, which a FinFET SRAM of this
-  kit could not be (design review case 34). The memory views in use have no
-  layout, so sign-off passes them.
-* The top's M4 near the banks' pin edges was routed against a copy of the
-  bank view with 0.3 um of M4 cleared. Against the kit's own view, whose
-  M4 obstruction covers the whole bank, `make check-bank-m4` finds 4,817
-  shapes over the obstruction off their own pins (on 2,102 nets; 325 of
-  the shapes lie across the view's VDD or VSS pins, up to 0.216 um deep)
-  and 366 at 0.024 um from it, under its 0.072 um spacing; the ECO top has
-  4,833 and 387, on the final layouts of the `ad177e4` run (design review
-  case 35, `signoff/pending`). The mend is the band floorplan with upright
-  banks.
-* The placed design has 302,334 cells against the plan's 260,000. Taking
+* The ECO top of the release run failed sign-off's `routing` check on
+  three M2 end-of-line markers at one place, which its clock stage left.
+  After the run, `466d254` has both ECO stages mend the router's last
+  markers by moving the cells beside them, as the frozen stages do, and stop
+  on any left. Rebuilt with it from the run's frozen databases, the ECO
+  top has no router marker, and a whole sign-off run of it alone passes
+  `routing` and 27 other checks; it fails only `levels` and `record`,
+  because its folder held no run of the partition and its power leaves
+  the partitions out (`runs/release.rst`). The ECO levels are not signed
+  off in one clean run with this mend.
+* Flat timing of the ECO databases misses setup at SS on one core input by
+  0.7 ps (1.0 ps on the ECO top rebuilt with `466d254`), while the frozen
+  databases meet it with +5.8 ps (`eco_targets` in `signoff/pending`). The
+  partition's own buffer of that input stands 42 um from its pin, so the
+  top's port buffer drives 9 fF with a slow edge; placing those buffers at
+  their pins was not tried.
+* The placed design has 300,055 cells against the plan's 260,000. Taking
   the repair's noise cures off the top's nets into and over hardened blocks
   removed 15,197 (`runs/top_noise_cures.rst`); the crosstalk noise that
   they address is judged by no limit, no sign-off check and no project
-  check. The rest of the excess (the top's 15,460 other repair buffers and
-  the partition's repair, hold and port buffers) was not studied further.
+  check. Keeping none of the placer's own buffers took 6,400 cells off the
+  top's global route on the flat banks; with the upright banks the design
+  as placed holds 2,279 fewer cells than before (`runs/upright_banks.rst`).
+  The rest of the excess (the top's 14,522 other repair buffers and the
+  partition's repair, hold and port buffers) was not studied further.
 * The partition-edge stage mends the top's routing after the clock trim,
   with obstructions 20 nm longer than the partitions' outer supply shapes;
   the deeper fixes (obstructions from the floorplan on, or cut arrays
