@@ -93,7 +93,9 @@ cell-breakdown`` on the run's build: four partitions of 60,939 and the top's
 top's routed layout, floorplan, congestion map and IR maps.
 
 CI on a clean clone of ``fc0fc40``, which adds only records to the run's
-commit, passed 31 of 31 in 34 minutes on 5 threads while the run went on.
+commit, passed 31 of 31 in 34 minutes on 5 threads while the run went on,
+and on ``8d84c5c``, which holds the records of the run, in 23 minutes on 14
+threads.
 
 After the run, ``466d254`` has both ECO stages mend the router's last
 markers by moving the cells beside them, as the frozen stages do, and stop

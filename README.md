@@ -92,7 +92,7 @@ cells, and 14,522 repair buffers on the top's long wires
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as CI runs them (on a clean clone of `fc0fc40`, 31 passed in 34 minutes on 5 threads beside a sign-off run, and in 24 minutes on 14 threads for `cd1a970`; the aim is 30) |
+| `make ci` | the landing checks, as CI runs them (on a clean clone of `8d84c5c`, 31 passed in 23 minutes on 14 threads; the aim is 30) |
 | `make signoff` | every level to GDS, the sign-off command at each level, the project's checks, the ECO levels, their sign-off and checks, and the hand-off views |
 | `make flow` | synthesis and placement of both levels, the partition through routing for its views |
 | `make route-part`, `make route-top` | clock tree, global and detailed routing of a level |
