@@ -175,10 +175,8 @@ if {[llength $skewed] > 0} {
 }
 puts "eco clock: [llength $skewed] buffers delay the clocks of late capture registers"
 
-# Mend the router's last markers by moving the cells beside them, as the frozen stages do, and stop on any left
-source flow/lib/route_fix.tcl
-set markers [fix_route_markers $report_dir/route_drc.rpt $max_layer]
-if {$markers > 0} { error "eco clock: $markers router markers left" }
+# Mend the router's last markers
+mend_route_markers "eco clock"
 run_hook route_check
 
 # Fill every row gap and join the supplies

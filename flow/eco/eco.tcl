@@ -70,10 +70,8 @@ run_hook eco_repair
 report_changes $frozen_places $report_dir/eco.changes
 report_row_space eco $report_dir
 
-# Mend the router's last markers by moving the cells beside them, as the frozen stages do, and stop on any left
-source flow/lib/route_fix.tcl
-set markers [fix_route_markers $report_dir/route_drc.rpt $max_layer]
-if {$markers > 0} { error "eco: $markers router markers left" }
+# Mend the router's last markers
+mend_route_markers "eco"
 run_hook route_check
 
 # Fill every row gap and join the supplies

@@ -1,5 +1,7 @@
 # Kit-update ECO steps shared by both levels
 
+source flow/lib/route_fix.tcl
+
 # Read the kit update's banned cells and the replacement of each
 proc read_kit_update {update_dir} {
   set banned {}
@@ -260,4 +262,10 @@ proc filler_masters {} {
     }
   }
   return $names
+}
+
+# Mend the router's last markers by moving the cells beside them, as the frozen stages do, and stop on any left
+proc mend_route_markers {stage} {
+  set markers [fix_route_markers $::report_dir/route_drc.rpt $::max_layer]
+  if {$markers > 0} { error "$stage: $markers router markers left" }
 }
