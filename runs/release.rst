@@ -95,7 +95,10 @@ top's routed layout, floorplan, congestion map and IR maps.
 CI on a clean clone of ``fc0fc40``, which adds only records to the run's
 commit, passed 31 of 31 in 34 minutes on 5 threads while the run went on,
 and on ``8d84c5c``, which holds the records of the run, in 23 minutes on 14
-threads.
+threads. Before the run, sign-off 1.6d was tried once more on the
+partition's line-handoff ``tool:`` row (``--only design,bench,goals`` on a
+clone of ``ad177e4``, whose bench is the same): the bench still prints only
+``bench_line_handoff_port_cycles`` 83, so both rows stand.
 
 After the run, ``466d254`` has both ECO stages mend the router's last
 markers by moving the cells beside them, as the frozen stages do, and stop

@@ -104,6 +104,7 @@ No placer buffers, flat      top        route   +22.9, 0           +172.8       
 Upright banks                top        route   +5.1, 0            +211.2       +5.7      0         0    7,373      `Upright banks`_
 Upright, no placer buffers   top        route   -13.7, -0.43 ns    +206.1       +5.6      0         0    6,623      `Upright banks`_
 Upright, no placer buffers   top        edge    +15.7, 0           +171.6       +5.6      n/a       0    6,624      `Upright banks`_
+Handoff row retry ad177e4    partition  rtl     n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
 Clean make signoff 22baa4d   partition  final   +11.8, 0           n/a          +8.0      n/a       0    8,741      `Release sign-off`_
 Clean make signoff 22baa4d   top        final   +40.1, 0           met          +5.7      n/a       0    6,624      `Release sign-off`_
 Clean make signoff 22baa4d   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_
