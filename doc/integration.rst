@@ -233,7 +233,8 @@ that the block connects to. AXI resets both ends of a link at once, and a
 NoC that kept its state would go on answering bursts that the block no
 longer tracks. After a NoC reset the block reissues every collocated read
 and compressed-motion write that has no response, so a write that had
-already landed is written again with the same data.
+already landed is written again with the same data, and a read that had
+completed can be issued again.
 
 ``core_rst_n`` resets all four partitions and the line store together. The
 core ports refuse transfers (``req_ready``, ``cmt_ready`` and ``rsp_valid``

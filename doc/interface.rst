@@ -128,8 +128,7 @@ Bits       Field      Meaning
 
 The CU must lie inside the CTU and inside the picture, with width and height
 at least 4 and an area of at least 32 samples. A request that breaks this is
-answered with a set of zero candidates, and its content is otherwise
-undefined.
+answered with a set whose 648 bits are all 0.
 
 Configuration packets
 ---------------------
@@ -146,9 +145,12 @@ Type   Name            Payload
 2      ``LAG``         [3:0] wavefront lag in CTUs, values below 2 taken as 2
 3      ``COL_BASE``    [39:0] byte address of the collocated motion of CTU (0, 0), 512-byte aligned
 4      ``OUT_BASE``    [39:0] byte address of the compressed motion written for CTU (0, 0)
-5      ``CTU_START``   [5:0] CTU row, [11:6] CTU column, [12] picture parity, [13] first CTU of the partition in a picture
+5      ``CTU_START``   [5:0] CTU row, [11:6] CTU column, [12] picture parity, alternating from one picture to the next, counting pictures that the partition sits out, [13] first CTU of the partition in a picture
 6-15   reserved        accepted and ignored
 =====  ==============  =============================================================
+
+``COL_BASE`` may change only before the partition's first ``CTU_START`` of a
+picture.
 
 A ``CTU_START`` ends the previous CTU of the partition and starts the one
 given. A ``CTU_START`` with column 0 starts a CTU row and clears the history
@@ -164,7 +166,8 @@ A configuration packet is applied only when no request and no commit that
 the partition accepted earlier is still in flight, including the history
 and left-column updates of that commit, and no line or collocated fetch of
 the partition is outstanding. ``req_ready`` of every lane and ``cmt_ready``
-are low from the cycle after the packet's transfer until it is applied.
+are low from the second cycle after the packet's transfer through the cycle
+in which it is applied.
 Because the ready outputs are registered, one more word can still be
 accepted in the cycle right after the packet, and that word is ordered
 after the packet. A commit accepted in the same cycle as the packet is
@@ -320,3 +323,5 @@ Bits       Field      Meaning
 
 Record ``i`` (0 to 63) of a CTU covers the 16x16 block at column ``i mod 8``
 and row ``i div 8``, and lies at byte ``8 i`` of the CTU's 512 bytes.
+Every field is taken from the block's top-left unit as written, also those
+of a list that ``dir`` does not use.

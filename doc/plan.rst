@@ -384,9 +384,10 @@ For a request with ``ibc`` set, the list is built from IBC sources only:
 A1, then B1 unless it has the same block vector as A1; then history entries
 with ``ibc`` set, newest first, each left out if it equals the A1 or B1
 candidate; then zero candidates. Every IBC candidate but the zero ones has
-``dir`` 1, reference 0 and the block vector in ``mv0``. A zero candidate of
-the IBC list is an all-zero word (``dir`` 0). The AMVP predictors of an IBC
-request are the block vectors of merge candidates 0 and 1.
+``dir`` 1, reference 0, ``bcw`` 0, ``hpel`` 0 and the block vector in
+``mv0``. A zero candidate of the IBC list is an all-zero word (``dir`` 0).
+The AMVP predictors of an IBC request are the block vectors of merge
+candidates 0 and 1.
 
 AMVP pair
 ~~~~~~~~~
@@ -812,11 +813,11 @@ has finished.
    * - ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``
      - bursts already issued complete, nothing new until the link is up
      - low during the reset, then every read and write without a response
-       is issued again, writes first
+       is issued again, writes first and each kind in its first order
      - low
    * - ``m_axi_rready``, ``m_axi_bready``
-     - high until every issued burst has drained, beats and responses
-       discarded
+     - every beat and response taken, and discarded, until every issued
+       burst has drained
      - low during the reset
      - low
 
