@@ -12,6 +12,7 @@ module kitwe_cand_list
   input  logic [REC_W-1:0]     history_record,
   input  logic                 in_valid,
   input  logic [REQ_W-1:0]     in_request,
+  input  logic                 in_legal,
   input  logic [4:0]           in_available,
   input  logic [5*REC_W-1:0]   in_spatial,
   input  logic                 in_col_available,
@@ -24,7 +25,7 @@ module kitwe_cand_list
 
   // Stage 1: captured request, neighbors and history
   logic                    s1_valid;
-  logic [15:0]             s1_shape;
+  logic                    s1_legal;
   logic                    s1_ibc;
   logic                    s1_list;
   logic [3:0]              s1_ref;
@@ -105,7 +106,7 @@ module kitwe_cand_list
   assign amvp_factor_offset = 9'({in_request[REQ_AMVP_LIST], in_request[REQ_AMVP_REF +: 4]}) * 9'd13;
 
   always_ff @(posedge core_clk) begin
-    s1_shape <= in_request[15:0];
+    s1_legal <= in_legal;
     s1_ibc <= in_request[REQ_IBC];
     s1_list <= in_request[REQ_AMVP_LIST];
     s1_ref <= in_request[REQ_AMVP_REF +: 4];
@@ -122,7 +123,6 @@ module kitwe_cand_list
   end
 
   // Cycle 1: classify, prune and match
-  logic                    legal;
   logic [4:0]              stream_include;
   logic [5*MOTION_W-1:0]   stream_motion;
   logic [4:0]              history_include;
@@ -136,7 +136,7 @@ module kitwe_cand_list
   logic [71:0]             history_vector;
 
   kitwe_merge_prune u_prune (
-    .shape              (s1_shape),
+    .legal              (s1_legal),
     .ibc_request        (s1_ibc),
     .amvp_list          (s1_list),
     .amvp_ref           (s1_ref),
@@ -146,7 +146,6 @@ module kitwe_cand_list
     .history_ibc        (s1_history_ibc),
     .history_motion     (s1_history_motion),
     .col_available      (s1_col_available),
-    .legal              (legal),
     .stream_include     (stream_include),
     .stream_motion      (stream_motion),
     .history_include    (history_include),
@@ -192,7 +191,7 @@ module kitwe_cand_list
   end
 
   always_ff @(posedge core_clk) begin
-    s2_legal <= legal;
+    s2_legal <= s1_legal;
     s2_ibc <= s1_ibc;
     s2_stream_include <= stream_include;
     s2_stream_motion <= stream_motion;

@@ -500,6 +500,7 @@ module kitwe_lane
     .history_record,
     .in_valid           (slot_done),
     .in_request         (slot.word),
+    .in_legal           (slot.legal),
     .in_available       (launch_available),
     .in_spatial         (launch_spatial),
     .in_col_available   (col_available),

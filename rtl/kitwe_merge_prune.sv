@@ -4,7 +4,7 @@ module kitwe_merge_prune
   import kitwe_pkg::*;
   import kitwe_mv_pkg::*;
 (
-  input  logic [15:0]             shape,
+  input  logic                    legal,
   input  logic                    ibc_request,
   input  logic                    amvp_list,
   input  logic [3:0]              amvp_ref,
@@ -14,7 +14,6 @@ module kitwe_merge_prune
   input  logic [4:0]              history_ibc,
   input  logic [5*MOTION_W-1:0]   history_motion,
   input  logic                    col_available,
-  output logic                    legal,
   output logic [4:0]              stream_include,
   output logic [5*MOTION_W-1:0]   stream_motion,
   output logic [4:0]              history_include,
@@ -34,13 +33,6 @@ module kitwe_merge_prune
   localparam int B1 = 3;
   localparam int B2 = 4;
 
-  logic [4:0]              x;
-  logic [4:0]              y;
-  logic [2:0]              width_log;
-  logic [2:0]              height_log;
-  logic [5:0]              right_edge;
-  logic [5:0]              bottom_edge;
-  logic                    shape_ok;
   logic [MOTION_W-1:0]     motion [5];
   logic [4:0]              regular;
   logic [4:0]              ibc_source;
@@ -66,24 +58,12 @@ module kitwe_merge_prune
   logic [4:0]              entry_match;
   logic [35:0]             entry_vector [5];
 
-  // Check the CU shape against the CTU
-  // A width or height code above 5 gives an all-zero set, so the partition can use it to mark a CU outside the picture.
-  assign x = shape[REQ_X +: 5];
-  assign y = shape[REQ_Y +: 5];
-  assign width_log = shape[REQ_W_LOG +: 3];
-  assign height_log = shape[REQ_H_LOG +: 3];
-  assign right_edge = 6'(x) + (6'd1 << width_log);
-  assign bottom_edge = 6'(y) + (6'd1 << height_log);
-  assign shape_ok = (width_log <= 3'd5) & (height_log <= 3'd5) & ((width_log | height_log) != 3'd0) & (right_edge <= 6'd32) & (bottom_edge <= 6'd32);
-
-  assign legal = shape_ok;
-
   // Classify the neighbors
   always_comb begin
     for (int position = 0; position < 5; position++) begin
       motion[position] = record_motion({32'd0, spatial[position*88 +: 88]});
-      regular[position] = shape_ok & available[position] & (spatial[position*88 + REC_DIR +: 2] != 2'd0) & !spatial[position*88 + REC_IBC];
-      ibc_source[position] = shape_ok & available[position] & spatial[position*88 + REC_IBC];
+      regular[position] = legal & available[position] & (spatial[position*88 + REC_DIR +: 2] != 2'd0) & !spatial[position*88 + REC_IBC];
+      ibc_source[position] = legal & available[position] & spatial[position*88 + REC_IBC];
     end
   end
 
@@ -125,8 +105,8 @@ module kitwe_merge_prune
   always_comb begin
     for (int index = 0; index < 5; index++) begin
       entry[index] = history_motion[index*MOTION_W +: MOTION_W];
-      entry_regular[index] = shape_ok & history_valid[index] & !history_ibc[index] & (entry[index][CAND_DIR +: 2] != 2'd0);
-      entry_ibc[index] = shape_ok & history_valid[index] & history_ibc[index];
+      entry_regular[index] = legal & history_valid[index] & !history_ibc[index] & (entry[index][CAND_DIR +: 2] != 2'd0);
+      entry_ibc[index] = legal & history_valid[index] & history_ibc[index];
       entry_keep[index] = entry_regular[index] & !(regular[A1] & same_motion(entry[index], motion[A1])) & !(regular[B1] & same_motion(entry[index], motion[B1]));
       entry_ibc_keep[index] = entry_ibc[index] & !(ibc_source[A1] & (entry[index][35:0] == motion[A1][35:0])) & !(ibc_source[B1] & (entry[index][35:0] == motion[B1][35:0]));
     end
@@ -145,7 +125,7 @@ module kitwe_merge_prune
   end
 
   assign history_include = ibc_request ? entry_ibc_keep : entry_keep;
-  assign temporal_include = shape_ok & col_available & !ibc_request;
+  assign temporal_include = legal & col_available & !ibc_request;
 
   // Match AMVP sources on list and reference
   always_comb begin
