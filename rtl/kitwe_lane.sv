@@ -62,6 +62,7 @@ module kitwe_lane
   output logic [RSP_W-1:0]         rsp_data
 );
 
+  localparam int WAIT_DEPTH = 3;
   localparam int FIFO_DEPTH = 3;
   localparam int CAPACITY = FIFO_DEPTH + 1;
 
@@ -87,30 +88,12 @@ module kitwe_lane
 
   // Decode
 
-  // Intake of positions and collocated indexes
-  logic                     intake_valid;
-  logic [REQ_W-1:0]         intake_word;
-  logic [2:0]               intake_tag;
-  logic                     intake_legal;
-  logic signed [7:0]        intake_x [5];
-  logic signed [7:0]        intake_y [5];
-  logic                     intake_c0_inside;
-  logic                     intake_c0_right;
-  logic [5:0]               intake_c0_index;
-  logic [5:0]               intake_c1_index;
-  logic                     intake_move;
+  // Classify each neighbor as the request arrives, so that the read slot can take it at once
+  request_t                 arriving;
+  logic signed [7:0]        neighbor_x [5];
+  logic signed [7:0]        neighbor_y [5];
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      intake_valid <= 1'b0;
-    end else if (push_valid) begin
-      intake_valid <= 1'b1;
-    end else if (intake_move) begin
-      intake_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     logic [4:0] unit_x;
     logic [4:0] unit_y;
     logic [2:0] width_log;
@@ -121,6 +104,7 @@ module kitwe_lane
     logic [7:0] bottom;
     logic [7:0] c1_x;
     logic [7:0] c1_y;
+    logic       c0_inside;
 
     unit_x = push_word[REQ_X +: 5];
     unit_y = push_word[REQ_Y +: 5];
@@ -133,124 +117,117 @@ module kitwe_lane
     c1_x = 8'(unit_x) + 8'(width_units >> 1);
     c1_y = 8'(unit_y) + 8'(height_units >> 1);
 
-    if (push_valid) begin
-      intake_word <= push_word;
-      intake_tag <= push_tag;
+    arriving = '0;
+    arriving.word = push_word;
+    arriving.tag = push_tag;
 
-      // Check the CU against the CTU and the picture
-      intake_legal <= (width_log <= 3'd5) && (height_log <= 3'd5)
-                    && ((width_log != 3'd0) || (height_log != 3'd0))
-                    && (right <= 8'd32) && (bottom <= 8'd32)
-                    && ((right - 8'd1) <= 8'(limit_x)) && ((bottom - 8'd1) <= 8'(limit_y));
+    // Check the CU against the CTU and the picture
+    arriving.legal = (width_log <= 3'd5) && (height_log <= 3'd5)
+                   && ((width_log != 3'd0) || (height_log != 3'd0))
+                   && (right <= 8'd32) && (bottom <= 8'd32)
+                   && ((right - 8'd1) <= 8'(limit_x)) && ((bottom - 8'd1) <= 8'(limit_y));
 
-      // Place A0, A1, B0, B1 and B2
-      intake_x[0] <= $signed(8'(unit_x)) - 8'sd1;
-      intake_y[0] <= $signed(bottom);
-      intake_x[1] <= $signed(8'(unit_x)) - 8'sd1;
-      intake_y[1] <= $signed(bottom) - 8'sd1;
-      intake_x[2] <= $signed(right);
-      intake_y[2] <= $signed(8'(unit_y)) - 8'sd1;
-      intake_x[3] <= $signed(right) - 8'sd1;
-      intake_y[3] <= $signed(8'(unit_y)) - 8'sd1;
-      intake_x[4] <= $signed(8'(unit_x)) - 8'sd1;
-      intake_y[4] <= $signed(8'(unit_y)) - 8'sd1;
+    // Place A0, A1, B0, B1 and B2
+    neighbor_x[0] = $signed(8'(unit_x)) - 8'sd1;
+    neighbor_y[0] = $signed(bottom);
+    neighbor_x[1] = $signed(8'(unit_x)) - 8'sd1;
+    neighbor_y[1] = $signed(bottom) - 8'sd1;
+    neighbor_x[2] = $signed(right);
+    neighbor_y[2] = $signed(8'(unit_y)) - 8'sd1;
+    neighbor_x[3] = $signed(right) - 8'sd1;
+    neighbor_y[3] = $signed(8'(unit_y)) - 8'sd1;
+    neighbor_x[4] = $signed(8'(unit_x)) - 8'sd1;
+    neighbor_y[4] = $signed(8'(unit_y)) - 8'sd1;
 
-      // Locate C0 and C1 in the collocated window
-      intake_c0_inside <= (bottom <= 8'd31) && (bottom[4:0] <= limit_y)
-                        && (((right <= 8'd31) && (right[4:0] <= limit_x)) || ((right == 8'd32) && has_right));
-      intake_c0_right <= right == 8'd32;
-      intake_c0_index <= (right == 8'd32) ? {3'd0, bottom[4:2]} : {bottom[4:2], right[4:2]};
-      intake_c1_index <= {c1_y[4:2], c1_x[4:2]};
-    end
-  end
-
-  // Classify each neighbor by where its record lives
-  request_t decoded;
-
-  always_comb begin
-    decoded = '0;
-    decoded.word = intake_word;
-    decoded.tag = intake_tag;
-    decoded.legal = intake_legal;
+    // Find where each neighbor record lives
     for (int index = 0; index < 5; index++) begin
       logic x_inside;
       logic y_inside;
-      x_inside = (intake_x[index] >= 0) && (intake_x[index] <= 31);
-      y_inside = (intake_y[index] >= 0) && (intake_y[index] <= 31);
-      if (!intake_legal) begin
-        decoded.source[index] = SOURCE_NONE;
-      end else if ((intake_x[index] == -1) && (intake_y[index] == -1)) begin
+      x_inside = (neighbor_x[index] >= 0) && (neighbor_x[index] <= 31);
+      y_inside = (neighbor_y[index] >= 0) && (neighbor_y[index] <= 31);
+      if (!arriving.legal) begin
+        arriving.source[index] = SOURCE_NONE;
+      end else if ((neighbor_x[index] == -1) && (neighbor_y[index] == -1)) begin
         if (has_corner) begin
-          decoded.source[index] = SOURCE_CORNER;
-          decoded.need_above = 1'b1;
+          arriving.source[index] = SOURCE_CORNER;
+          arriving.need_above = 1'b1;
         end
-      end else if ((intake_x[index] == -1) && y_inside) begin
-        if (has_left && (intake_y[index][4:0] <= limit_y)) begin
-          decoded.source[index] = SOURCE_LINE;
-          decoded.address[index] = {2'b01, left_slot, intake_y[index][4:0]};
+      end else if ((neighbor_x[index] == -1) && y_inside) begin
+        if (has_left && (neighbor_y[index][4:0] <= limit_y)) begin
+          arriving.source[index] = SOURCE_LINE;
+          arriving.address[index] = {2'b01, left_slot, neighbor_y[index][4:0]};
         end
-      end else if ((intake_y[index] == -1) && x_inside) begin
-        if (has_above && (intake_x[index][4:0] <= limit_x)) begin
-          decoded.source[index] = SOURCE_LINE;
-          decoded.address[index] = {2'b00, above_slot, intake_x[index][4:0]};
-          decoded.need_above = 1'b1;
+      end else if ((neighbor_y[index] == -1) && x_inside) begin
+        if (has_above && (neighbor_x[index][4:0] <= limit_x)) begin
+          arriving.source[index] = SOURCE_LINE;
+          arriving.address[index] = {2'b00, above_slot, neighbor_x[index][4:0]};
+          arriving.need_above = 1'b1;
         end
-      end else if ((intake_y[index] == -1) && (intake_x[index] == 32)) begin
+      end else if ((neighbor_y[index] == -1) && (neighbor_x[index] == 32)) begin
         if (has_above && has_right) begin
-          decoded.source[index] = SOURCE_RIGHT;
-          decoded.need_above = 1'b1;
+          arriving.source[index] = SOURCE_RIGHT;
+          arriving.need_above = 1'b1;
         end
       end else if (x_inside && y_inside) begin
-        if ((intake_x[index][4:0] <= limit_x) && (intake_y[index][4:0] <= limit_y)) begin
-          decoded.source[index] = SOURCE_FIELD;
-          decoded.bank[index] = mf_bank(intake_x[index][4:0], intake_y[index][4:0]);
-          decoded.address[index] = mf_addr(intake_x[index][4:0], intake_y[index][4:0]);
+        if ((neighbor_x[index][4:0] <= limit_x) && (neighbor_y[index][4:0] <= limit_y)) begin
+          arriving.source[index] = SOURCE_FIELD;
+          arriving.bank[index] = mf_bank(neighbor_x[index][4:0], neighbor_y[index][4:0]);
+          arriving.address[index] = mf_addr(neighbor_x[index][4:0], neighbor_y[index][4:0]);
         end
       end
     end
-    decoded.c0_usable = intake_legal && intake_c0_inside;
-    decoded.c0_right = intake_c0_right;
-    decoded.c0_index = intake_c0_index;
-    decoded.c1_index = intake_c1_index;
+
+    // Locate C0 and C1 in the collocated window
+    c0_inside = (bottom <= 8'd31) && (bottom[4:0] <= limit_y)
+              && (((right <= 8'd31) && (right[4:0] <= limit_x)) || ((right == 8'd32) && has_right));
+    arriving.c0_usable = arriving.legal && c0_inside;
+    arriving.c0_right = right == 8'd32;
+    arriving.c0_index = (right == 8'd32) ? {3'd0, bottom[4:2]} : {bottom[4:2], right[4:2]};
+    arriving.c1_index = {c1_y[4:2], c1_x[4:2]};
   end
 
   // Request queue ahead of the read slot
 
-  request_t         queue [2];
-  logic [1:0]       queue_count;
-  logic             queue_head;
+  // A request goes straight to a free slot, so an idle lane reads in the cycle after the port hands it over.
+  request_t         waiting [WAIT_DEPTH];
+  logic [1:0]       wait_count;
+  logic [1:0]       wait_head;
+  logic [1:0]       wait_tail;
   request_t         slot;
   logic             slot_valid;
   logic             slot_done;
   logic             slot_free;
   logic             slot_load;
   request_t         slot_next;
-  logic             queue_push;
-  logic             queue_pop;
+  logic             wait_push;
+  logic             wait_pop;
 
-  assign intake_move = intake_valid && ((queue_count != 2'd2) || slot_free);
-  assign push_room = !intake_valid || (queue_count != 2'd2);
+  assign push_room = wait_count != 2'(WAIT_DEPTH);
   assign slot_free = !slot_valid || slot_done;
-  assign queue_pop = slot_free && (queue_count != 2'd0);
-  assign slot_load = slot_free && ((queue_count != 2'd0) || intake_valid);
-  assign slot_next = (queue_count != 2'd0) ? queue[queue_head] : decoded;
-  assign queue_push = intake_move && !(slot_free && (queue_count == 2'd0));
+  assign wait_pop = slot_free && (wait_count != 2'd0);
+  assign slot_load = slot_free && ((wait_count != 2'd0) || push_valid);
+  assign slot_next = (wait_count != 2'd0) ? waiting[wait_head] : arriving;
+  assign wait_push = push_valid && !(slot_free && (wait_count == 2'd0));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      queue_count <= 2'd0;
-      queue_head <= 1'b0;
+      wait_count <= 2'd0;
+      wait_head <= 2'd0;
+      wait_tail <= 2'd0;
     end else begin
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
-      if (queue_pop) begin
-        queue_head <= !queue_head;
+      wait_count <= wait_count + 2'(wait_push) - 2'(wait_pop);
+      if (wait_pop) begin
+        wait_head <= (wait_head == 2'(WAIT_DEPTH - 1)) ? 2'd0 : wait_head + 2'd1;
+      end
+      if (wait_push) begin
+        wait_tail <= (wait_tail == 2'(WAIT_DEPTH - 1)) ? 2'd0 : wait_tail + 2'd1;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (queue_push) begin
-      queue[queue_head ^ queue_count[0]] <= decoded;
+    if (wait_push) begin
+      waiting[wait_tail] <= arriving;
     end
   end
 
@@ -274,6 +251,11 @@ module kitwe_lane
   logic             c0_buffer_take;
   logic [CREC_W-1:0] buffer_record;
   logic             c1_needed;
+  logic             c0_granted;
+  logic             c1_granted;
+  logic             reads_clear;
+  logic             slot_active;
+  logic             launch_now;
 
   assign col_ok = !slot.legal
                 || (current_col_ready && (!(slot.c0_usable && slot.c0_right) || next_col_ready || right_buffer_ready));
@@ -335,8 +317,14 @@ module kitwe_lane
   assign c1_needed = (c0_waiting && (cw_data[CREC_DIR +: 2] == 2'd0))
                    || (c0_buffer_take && (buffer_record[CREC_DIR +: 2] == 2'd0));
 
-  // Every legal request reads the window at least once, so a slot never finishes in its first cycle
-  assign slot_done = slot_valid && started && (pending == 5'd0) && !c0_pending && !c1_pending && !c1_needed;
+  // Free the slot in the cycle of its last grant, and hand the request to the builder when the records return
+  assign c0_granted = c0_request && cw_grant;
+  assign c1_granted = c1_request && cw_grant;
+  assign reads_clear = ((pending & ~granted) == 5'd0) && !(c0_pending && !c0_buffer_take)
+                     && !(c1_pending && !c1_granted) && !c1_needed;
+  assign slot_active = first || (granted != 5'd0) || c1_granted || c0_buffer_take;
+  assign slot_done = slot_valid && reads_clear && (started || first);
+  assign launch_now = slot_done && !slot_active;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -344,9 +332,7 @@ module kitwe_lane
       started <= 1'b0;
       pending <= '0;
       c0_pending <= 1'b0;
-      c0_waiting <= 1'b0;
       c1_pending <= 1'b0;
-      c1_waiting <= 1'b0;
       c1_used <= 1'b0;
     end else if (slot_load) begin
       slot_valid <= 1'b1;
@@ -355,9 +341,7 @@ module kitwe_lane
         pending[index] <= (slot_next.source[index] == SOURCE_FIELD) || (slot_next.source[index] == SOURCE_LINE);
       end
       c0_pending <= slot_next.c0_usable;
-      c0_waiting <= 1'b0;
       c1_pending <= slot_next.legal && !slot_next.c0_usable;
-      c1_waiting <= 1'b0;
       c1_used <= 1'b0;
     end else begin
       if (slot_done) begin
@@ -367,12 +351,10 @@ module kitwe_lane
         started <= 1'b1;
       end
       pending <= pending & ~granted;
-      c0_waiting <= c0_request && cw_grant;
-      if ((c0_request && cw_grant) || c0_buffer_take) begin
+      if (c0_granted || c0_buffer_take) begin
         c0_pending <= 1'b0;
       end
-      c1_waiting <= c1_request && cw_grant;
-      if (c1_request && cw_grant) begin
+      if (c1_granted) begin
         c1_pending <= 1'b0;
         c1_used <= 1'b1;
       end else if (c1_needed) begin
@@ -387,9 +369,43 @@ module kitwe_lane
     end
   end
 
+  // Mark window data returning next cycle, whichever request holds the slot then
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      c0_waiting <= 1'b0;
+      c1_waiting <= 1'b0;
+    end else begin
+      c0_waiting <= c0_granted;
+      c1_waiting <= c1_granted;
+    end
+  end
+
+  // Hold what the builder needs of a request that left the slot with its last grant
+  logic                     launch_later;
+  logic [REQ_AMVP_REF+3:0]  launch_word;
+  logic                     launch_legal;
+  logic                     launch_c0_usable;
+  logic                     launch_c1_used;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      launch_later <= 1'b0;
+    end else begin
+      launch_later <= slot_done && slot_active;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (slot_done && slot_active) begin
+      launch_word <= slot.word[REQ_AMVP_REF+3:0];
+      launch_legal <= slot.legal;
+      launch_c0_usable <= slot.c0_usable;
+      launch_c1_used <= c1_used || c1_granted;
+    end
+  end
+
   assign blocks_commit = (slot_valid && (slot.tag == commits_done))
-                       || ((queue_count != 2'd0) && (queue[queue_head].tag == commits_done))
-                       || (intake_valid && (intake_tag == commits_done));
+                       || ((wait_count != 2'd0) && (waiting[wait_head].tag == commits_done));
 
   // Read data capture
 
@@ -417,33 +433,24 @@ module kitwe_lane
   end
 
   // Take SRAM data one cycle after the grant and register records on the first cycle
+  // The first cycle of a request wins over data returning in it, which belongs to the request launched then.
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < 5; index++) begin
-      if (route_valid[index]) begin
-        if (route_source[index] == 3'd4) begin
-          capture_spatial[index] <= lb_data;
-          capture_available[index] <= 1'b1;
-        end else begin
-          capture_spatial[index] <= mf_data[route_source[index][1:0]];
-          capture_available[index] <= mf_written[route_source[index][1:0]];
-        end
-      end else if (first) begin
-        case (slot.source[index])
-          SOURCE_RIGHT: begin
-            capture_spatial[index] <= above_right;
-            capture_available[index] <= 1'b1;
-          end
-          SOURCE_CORNER: begin
-            capture_spatial[index] <= above_left;
-            capture_available[index] <= 1'b1;
-          end
-          SOURCE_NONE: begin
-            capture_spatial[index] <= '0;
-            capture_available[index] <= 1'b0;
-          end
-          default: begin
-          end
-        endcase
+      if (first && (slot.source[index] == SOURCE_RIGHT)) begin
+        capture_spatial[index] <= above_right;
+        capture_available[index] <= 1'b1;
+      end else if (first && (slot.source[index] == SOURCE_CORNER)) begin
+        capture_spatial[index] <= above_left;
+        capture_available[index] <= 1'b1;
+      end else if (first && (slot.source[index] == SOURCE_NONE)) begin
+        capture_spatial[index] <= '0;
+        capture_available[index] <= 1'b0;
+      end else if (route_valid[index] && (route_source[index] == 3'd4)) begin
+        capture_spatial[index] <= lb_data;
+        capture_available[index] <= 1'b1;
+      end else if (route_valid[index]) begin
+        capture_spatial[index] <= mf_data[route_source[index][1:0]];
+        capture_available[index] <= mf_written[route_source[index][1:0]];
       end
     end
     if (c0_waiting) begin
@@ -459,6 +466,11 @@ module kitwe_lane
   // Builder
 
   // Launch in the cycle the last record returns, taking it straight from its memory
+  logic                    in_valid;
+  logic [REQ_W-1:0]        in_request;
+  logic                    in_legal;
+  logic                    in_c0_usable;
+  logic                    in_c1_used;
   logic [4:0]              launch_available;
   logic [5*REC_W-1:0]      launch_spatial;
   logic [CREC_W-1:0]       launch_c0;
@@ -484,9 +496,16 @@ module kitwe_lane
 
   assign launch_c0 = c0_waiting ? cw_data : capture_c0;
   assign launch_c1 = c1_waiting ? cw_data : capture_c1;
-  assign c0_found = slot.c0_usable && (launch_c0[CREC_DIR +: 2] != 2'd0);
+  assign c0_found = in_c0_usable && (launch_c0[CREC_DIR +: 2] != 2'd0);
   assign col_record = c0_found ? launch_c0 : launch_c1;
-  assign col_available = c0_found || (c1_used && (launch_c1[CREC_DIR +: 2] != 2'd0));
+  assign col_available = c0_found || (in_c1_used && (launch_c1[CREC_DIR +: 2] != 2'd0));
+
+  // Take the request from the launch register, or from the slot when it finishes without a grant
+  assign in_valid = launch_later || launch_now;
+  assign in_request = launch_later ? REQ_W'(launch_word) : slot.word;
+  assign in_legal = launch_later ? launch_legal : slot.legal;
+  assign in_c0_usable = launch_later ? launch_c0_usable : slot.c0_usable;
+  assign in_c1_used = launch_later ? launch_c1_used : c1_used;
 
   logic              out_valid;
   logic [RSP_W-1:0]  out_set;
@@ -498,9 +517,9 @@ module kitwe_lane
     .history_clear,
     .history_push,
     .history_record,
-    .in_valid           (slot_done),
-    .in_request         (slot.word),
-    .in_legal           (slot.legal),
+    .in_valid,
+    .in_request,
+    .in_legal,
     .in_available       (launch_available),
     .in_spatial         (launch_spatial),
     .in_col_available   (col_available),
