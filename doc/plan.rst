@@ -73,7 +73,7 @@ ingress queue, two groups       a port group not taken whole in cycle 1  the hea
 
 A transfer in cycle 0 is held in the port registers in cycle 1. While the
 ingress queue is empty the port registers are the head group, so the
-sequencer hands a request to its lane intake, or a commit to the commit
+sequencer hands a request to its lane, or a commit to the commit
 engine, in cycle 1, as it would with no port registers. A group that is not
 taken whole in cycle 1 moves into the queue with the items that are left,
 and the queue then supplies the head until it is empty again. The port
@@ -111,9 +111,8 @@ Words accepted in one cycle form an ingress group, and groups are handled
 in acceptance order. Inside a group the requests go first in lane order,
 then the commit. The ingress holds two groups.
 
-The lane has an intake register, a two-entry request queue, a read slot,
-the candidate list builder and a response FIFO of three sets ahead of the
-output register. It accepts a request only while the sets it already holds,
+The lane has a three-entry request queue, a read slot, the candidate list
+builder and a response FIFO of three sets ahead of the output register. It accepts a request only while the sets it already holds,
 counted from port acceptance to port transfer, leave room in the FIFO and
 the output register. If you hold ``rsp_ready`` low, the lane therefore
 stops accepting after four requests.
@@ -123,9 +122,9 @@ Requests and commits are ordered by acceptance:
 * Every request carries the number of commits accepted before it. It
   starts its reads only when that many commits have finished their
   motion-field writes, left-column writes and history update.
-* A commit starts only when no earlier request is still in its intake,
-  queue or read slot. A request whose builder input is valid in the same
-  cycle counts as finished, because the history update made in the
+* A commit starts only when no earlier request is still in its queue or
+  read slot. A commit can therefore start in the cycle in which an earlier
+  request's builder input is valid, because the history update made in the
   commit's first cycle is seen from the next cycle. There is no cap on the
   wait, so a commit never overtakes an earlier request.
 * A commit writes one aligned 2x2 quad of its CU a cycle, inside the
@@ -155,21 +154,24 @@ Request pipeline and latency
 
 Cycle 0 is the cycle in which the request is accepted at the port.
 
-=======  ================================================================
+=======  ==========================================================================
 Cycle    Stage
-=======  ================================================================
+=======  ==========================================================================
 0        Transfer at the port into the port registers
-1        Intake: positions of A0, A1, B0, B1, B2, C0 and C1, legality check
-2        Read slot: source of each neighbor, requests to the memory arbiters
+1        Decode into the read slot: positions of A0, A1, B0, B1, B2, C0 and C1,
+         legality check, source of each neighbor
+2        Read slot: requests to the memory arbiters
 3        Records return from the SRAMs and go straight to the builder input
 4 to 8   Candidate list builder (``CAND_LATENCY`` = 5), set out in cycle 8
 9        Output register, ``rsp_valid`` high
-=======  ================================================================
+=======  ==========================================================================
 
-Without contention the set is valid in cycle 9 when every memory is read
-once. Each further read from the same memory adds one cycle. A C0 record
-with ``dir`` 0 adds two cycles for the C1 read, which runs beside the
-spatial reads. The slowest uncontended request is a CU at unit (0, 0) of a
+A request that finds the read slot busy waits in the queue, decoded, and
+enters the slot in the cycle in which its predecessor's last read is
+granted. Without contention the set is valid in cycle 9 when every memory
+is read once. Each further read from the same memory adds one cycle. A C0
+record with ``dir`` 0 adds two cycles for the C1 read, which runs beside
+the spatial reads. The slowest uncontended request is a CU at unit (0, 0) of a
 CTU with a left column and an above line. Its four reads of the line
 buffer put the set at the port in cycle 12, which is the specification's
 limit of 12 cycles from acceptance to a valid set. A read lost to a commit
@@ -183,9 +185,13 @@ neighbor that it holds, and it can read all six memories (four motion-field
 banks, the line buffer and the collocated window) in one cycle. The
 above-right record, the above-left corner and the right buffer are
 registers, taken in the slot's first cycle. The written flag of a
-motion-field unit is read beside its record. A read slot holds a request
-for at least two cycles, because the direction of C0 is known only when its
-record returns.
+motion-field unit is read beside its record. A request leaves the read
+slot in the cycle of its last grant, and a launch register carries it to
+the builder input in the next cycle, when its last records return. A
+request whose last read is of C0 stays one cycle longer, because the
+direction of C0 is known only when its record returns. A CU at unit (0, 0)
+with four line-buffer reads therefore holds the slot for four cycles, which
+is the list rate of one set every four cycles.
 
 ==================  ==========================================================
 Memory              Users, highest priority first
@@ -1691,9 +1697,9 @@ the case in the design review.
 ==============================  ==============================  ===============  ========  =======
 Figure                          Run                             Measured         Limit     Status
 ==============================  ==============================  ===============  ========  =======
-``cycles_per_list``             ``+test=workload``              3.905            4.0       met
-``cycles_per_list``             ``+test=stalls +seed=3``        5.958            none      reported
-``candidate_latency_cycles``    ``+test=latency``               12               12        met
+``cycles_per_list``             ``+test=workload``              3.234            4.0       met
+``cycles_per_list``             ``+test=stalls +seed=3``        5.376            none      reported
+``candidate_latency_cycles``    ``+test=latency``               11               12        met
 ``line_handoff_cycles``         ``+test=latency``, probed       10               10        met
 ``line_handoff_cycles``         ``+case=handoff``, probed       10               10        met
 ==============================  ==============================  ===============  ========  =======
