@@ -139,11 +139,14 @@ A configuration packet, ``CTU_START`` included, is applied only when every
 earlier request has left its builder, no commit is queued or writing, and
 the fetch engine has nothing outstanding. Every packet waits for the fetch
 engine because pending fetches use the lag, the base addresses and the
-picture size. Every ready of the partition is low from the second cycle
-after a packet's transfer through the cycle in which the packet is applied.
-Because the ready outputs are registered, one more word can still be
-accepted in the cycle right after the packet, and that word is ordered after
-the packet. No request is taken in the cycle after a packet is applied.
+picture size. A next-row line fetch held for the end-of-CTU commit (see
+Fetch engine) is not outstanding, so a packet inside the last CTU of a row
+never waits for that CTU's own end. Every ready of the partition is low from
+the second cycle after a packet's transfer through the cycle in which the
+packet is applied. Because the ready outputs are registered, one more word
+can still be accepted in the cycle right after the packet, and that word is
+ordered after the packet. No request is taken in the cycle after a packet is
+applied.
 
 On every channel where the partition is the sender, the output register
 loads only while it is empty and the port's ready clears only the valid
@@ -248,6 +251,16 @@ CTU (only if not prefetched), the next CTU, then the CTU to the right of
 the next one. Only the first 16x16 column of that last read (records 0, 8,
 and so on to 56) is kept, in the right buffer, because it is the only part
 that a C0 position can reach. Each CTU is therefore read twice from the NoC.
+
+When the next CTU is ``(r + 4, 0)``, fetches 3 and 4 also wait until the
+end-of-CTU commit of the current CTU is accepted, and they are sent with the
+configuration in force then. Row ``r + 3`` reaches their wait column only
+after row ``r`` has ended column min(4 (lag - 1), last column), which in a
+picture at most 4 (lag - 1) + 1 CTUs wide is the current CTU. With the
+hold, everything that a packet inside CTU ``(r, c)`` waits for depends only
+on earlier rows, and after the end-of-CTU commit only on rows ``r + 1`` to
+``r + 3``, which never wait for row ``r + 4``. A packet therefore cannot
+close a loop in the wavefront at any lag or width.
 
 A bottom-line run is held only by this partition's outstanding fetch of the
 same column, one row up and in the same picture. A wider hold deadlocks a
@@ -1470,7 +1483,9 @@ last row. The built rule passes pictures of 3, 2 and 6 rows at 4 columns
 for that reason alone, and fails them when three runs can be queued. The
 lag is fixed for a whole run. The left column, the corner register, the
 collocated path, resets, configuration packets and the marking of columns
-right of a picture's last one are outside the model.
+right of a picture's last one are outside the model. The model issues the
+next-row prefetch at the CTU start, where the RTL holds it until the
+end-of-CTU commit (see Fetch engine).
 
 The pipeline model has one row per port, no next-row prefetch and no
 picture change, so the row-0 rule is met at reset only. It has three ports,

@@ -8,6 +8,7 @@ module kitwe_fetch_engine
   input  logic                     port_rst_n,
 
   input  logic                     start_valid,
+  input  logic                     ctu_end,
   input  logic [5:0]               start_row,
   input  logic [5:0]               start_column,
   input  logic                     start_parity,
@@ -80,6 +81,7 @@ module kitwe_fetch_engine
   logic [REC_W-1:0]  next_right;
   logic              corner_pending;
   logic              corner_waiting;
+  logic              next_row_held;
 
   logic              new_picture;
   logic              hit;
@@ -131,6 +133,7 @@ module kitwe_fetch_engine
       next_column <= '0;
       corner_pending <= 1'b0;
       corner_waiting <= 1'b0;
+      next_row_held <= 1'b0;
       own_right_wanted <= 1'b0;
       own_line_wanted <= 1'b0;
       next_right_wanted <= 1'b0;
@@ -147,6 +150,7 @@ module kitwe_fetch_engine
       prefetch_valid <= following_exists;
       next_row <= following_row[5:0];
       next_column <= following_column;
+      next_row_held <= !same_row_next;
       next_right_wanted <= following_exists && (following_row != 7'd0) && following_has_right;
       next_line_wanted <= following_exists && (following_row != 7'd0);
       next_col_wanted <= following_exists;
@@ -175,6 +179,9 @@ module kitwe_fetch_engine
         corner_pending <= 1'b0;
       end
       corner_waiting <= corner_read && corner_grant;
+      if (ctu_end) begin
+        next_row_held <= 1'b0;
+      end
       if (ls_send) begin
         case (ls_pick)
           3'd0: own_right_wanted <= 1'b0;
@@ -251,6 +258,8 @@ module kitwe_fetch_engine
   assign ls_output_free = !ls_fetch_valid;
 
   // Pick the first fetch in order. Next-CTU lines wait for the corner read.
+  // The next row's lines also wait for this CTU's end-of-CTU commit. Their wait column can need this
+  // CTU's own end run, so a packet that waited for them inside the CTU would deadlock.
   always_comb begin
     ls_pick = 3'd0;
     if (own_right_wanted) begin
@@ -266,7 +275,7 @@ module kitwe_fetch_engine
 
   assign ls_send = ls_output_free && (ls_pending_count != 3'd4) && !start_valid
                   && (own_right_wanted || own_line_wanted
-                      || ((next_right_wanted || next_line_wanted) && !corner_pending && !corner_waiting));
+                      || ((next_right_wanted || next_line_wanted) && !corner_pending && !corner_waiting && !next_row_held));
 
   always_comb begin
     logic own;
@@ -531,7 +540,9 @@ module kitwe_fetch_engine
     end
   end
 
-  assign idle = !start_valid && !start_settle && !own_right_wanted && !own_line_wanted && !next_right_wanted && !next_line_wanted
+  // Leave out held line fetches, which are sent with the configuration of their time
+  assign idle = !start_valid && !start_settle && !own_right_wanted && !own_line_wanted
+              && (next_row_held || (!next_right_wanted && !next_line_wanted))
               && !own_col_wanted && !next_col_wanted && !next_buffer_wanted
               && (ls_pending_count == 3'd0) && (col_pending_count == 2'd0)
               && !corner_pending && !corner_waiting;

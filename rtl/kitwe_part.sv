@@ -438,6 +438,7 @@ module kitwe_part
     .core_rst_n          (reset_n),
     .port_rst_n          (core_rst_n),
     .start_valid,
+    .ctu_end              (commit_take && head_commit_word[CMT_END_OF_CTU]),
     .start_row,
     .start_column,
     .start_parity,
