@@ -211,14 +211,19 @@ of the collocated picture is read twice, once whole and once for its first
 16x16 column only. At 8K60 one cluster reads and writes about 188 MB/s in
 all.
 
-A collocated read is issued only after every earlier compressed-motion
-write has its response, so a read that follows a write to the same address
-returns the written data. A write that follows a read may be issued before
-that read's data arrives, so the output area of a picture must not overlap
-the collocated area that the same picture reads. At most two reads and two
-writes are in flight. Responses are matched by order, and ``bresp`` and
-``rresp`` are not read. The NoC must answer every transfer, and an error
-response is taken as done.
+A partition issues the collocated reads of a CTU only after the compressed
+motion of every CTU that it ended before has left it, and the NoC port puts
+that motion on the AXI port, and has its response, before any such read. A
+read therefore returns what the same partition wrote earlier to that
+address. A read is not ordered after the writes of other partitions. The
+two cannot meet when ``COL_BASE`` of a picture is the ``OUT_BASE`` of an
+earlier picture of the same width, because each partition then reads only
+CTUs of its own rows, which it wrote itself. A write that follows a read
+may be issued before that read's data arrives, so the output area of a
+picture must not overlap the collocated area that the same picture reads.
+At most two reads and two writes are in flight. Responses are matched by
+order, and ``bresp`` and ``rresp`` are not read. The NoC must answer every
+transfer, and an error response is taken as done.
 
 Resets
 ------

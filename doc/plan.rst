@@ -136,15 +136,18 @@ Requests and commits are ordered by acceptance:
   do not.
 
 A configuration packet, ``CTU_START`` included, is applied only when every
-earlier request has left its builder, no commit is queued or writing, and
+earlier request has left its builder, no commit is queued or writing, the
+compressed records of the last finished CTU have all left on ``cm_*``, and
 the fetch engine has nothing outstanding. Every packet waits for the fetch
 engine because pending fetches use the lag, the base addresses and the
-picture size. A next-row line fetch held for the end-of-CTU commit (see
-Fetch engine) is not outstanding, so a packet inside the last CTU of a row
-never waits for that CTU's own end. Every ready of the partition is low from
-the second cycle after a packet's transfer through the cycle in which the
-packet is applied. Because the ready outputs are registered, one more word
-can still be accepted in the cycle right after the packet, and that word is
+picture size. It waits for the compressed records so that the collocated
+reads of a later ``CTU_START`` reach the NoC port after the write of the CTU
+before it. A next-row line fetch held for the end-of-CTU commit (see Fetch
+engine) is not outstanding, so a packet inside the last CTU of a row never
+waits for that CTU's own end. Every ready of the partition is low from the
+second cycle after a packet's transfer through the cycle in which the packet
+is applied. Because the ready outputs are registered, one more word can
+still be accepted in the cycle right after the packet, and that word is
 ordered after the packet. No request is taken in the cycle after a packet is
 applied.
 
@@ -1706,8 +1709,8 @@ the case in the design review.
 ==============================  ==============================  ===============  ========  =======
 Figure                          Run                             Measured         Limit     Status
 ==============================  ==============================  ===============  ========  =======
-``cycles_per_list``             ``+test=workload``              3.905            4.0       met
-``cycles_per_list``             ``+test=stalls +seed=3``        5.958            none      reported
+``cycles_per_list``             ``+test=workload``              3.952            4.0       met
+``cycles_per_list``             ``+test=stalls +seed=3``        6.103            none      reported
 ``candidate_latency_cycles``    ``+test=latency``               12               12        met
 ``line_handoff_cycles``         ``+test=latency``, probed       10               10        met
 ``line_handoff_cycles``         ``+case=handoff``, probed       10               10        met

@@ -165,6 +165,7 @@ module kitwe_commit_engine
   logic              commit_start;
   logic              writing;
   logic              readout_busy;
+  logic              cm_empty;
   logic [CMT_W-1:0]  head_word;
 
   // Entry 0 is always the head, so the write logic sees a plain register
@@ -193,8 +194,9 @@ module kitwe_commit_engine
 
   // Start once every earlier request has read and the readout has left the field
   assign commit_start = (commit_count != 2'd0) && !writing && !lane_blocks && !readout_busy;
-  // Count a commit as done only once its runs have left for the crossbar, so that a later picture's fetches follow them
-  assign idle = (commit_count == 2'd0) && !writing && (run_count == 2'd0) && !ls_wr_valid;
+  // Count a commit as done only once its runs have left for the crossbar and its compressed records have
+  // left for the NoC port, so that a later picture's line fetches and collocated reads follow them
+  assign idle = (commit_count == 2'd0) && !writing && (run_count == 2'd0) && !ls_wr_valid && !readout_busy && cm_empty;
 
   // Motion-field and left-column writes
 
@@ -359,7 +361,6 @@ module kitwe_commit_engine
   logic [1:0]        cm_read;
   logic [1:0]        cm_write;
   logic              cm_pop;
-  logic              cm_empty;
   logic [2:0]        cm_committed;
 
   assign readout_busy = readout_pending || readout_active;
