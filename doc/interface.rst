@@ -164,8 +164,9 @@ picture size is 0 by 0 until a ``PICTURE`` packet is accepted.
 
 A configuration packet is applied only when no request and no commit that
 the partition accepted earlier is still in flight, including the history
-and left-column updates of that commit, and no line or collocated fetch of
-the partition is outstanding. ``req_ready`` of every lane and ``cmt_ready``
+and left-column updates of that commit and the compressed records of an
+end-of-CTU commit, and no line or collocated fetch of the partition is
+outstanding. ``req_ready`` of every lane and ``cmt_ready``
 are low from the second cycle after the packet's transfer through the cycle
 in which it is applied.
 Because the ready outputs are registered, one more word can still be
