@@ -842,6 +842,95 @@ def case_pictures(seed):
     return case
 
 
+# Core 0 sends a configuration packet inside the last CTU of row 0, after the CTU's first commit. The
+# picture is at most 4 (lag - 1) + 1 CTUs wide and has a row 4, so the fetch engine already holds the
+# prefetch of CTU (4, 0) while the packet waits. The packets are a SCALE that later requests of the CTU
+# use and a reserved type, at lag 2 in pictures five and three CTUs wide and at lag 3 nine CTUs wide.
+RESERVED_PACKET = 1 << 63 | 9 << 59 | 0x5A5A5
+
+
+def code_packet_ctu(case, picture, row, column, style, packet):
+    core = row % CORES
+    limits = picture.limits(row, column)
+    cus = split_ctu(case.rng, limits[0], limits[1], style)
+    if len(cus) < 2:
+        cus = [(0, 0, 32, 16), (0, 16, 32, 16)]
+    for index, cu in enumerate(cus):
+        for _ in range(case.rng.randint(*style.requests)):
+            case.request(core, trial_request(case, picture, limits, cu, style))
+        record, kind = cu_record(case, core, picture, cu, style)
+        history = 1 if kind != "intra" and case.rng.random() < style.history else 0
+        case.commit(core, commit_word(record, end_of_ctu=int(index == len(cus) - 1), history=history))
+        if index == 0:
+            op = case.config(core, packet)
+            case.note(f"row-end packet: core {core} op {op} (type {packet >> 59 & 15}) follows the first commit "
+                      f"of CTU ({row}, {column}) in a picture {picture.columns()} CTUs wide at lag {picture.lag}")
+
+            # Requests at the left edge read the collocated window after the packet
+            for y in (0, 8, 16):
+                case.request(core, request_word(0, y, 1, 1, 0, 0, 0))
+
+
+def case_row_end_packet(seed):
+    rng = random.Random(seed)
+    scale = scale_table((256, -384), (192,))
+    pictures = [
+        (Picture(640, 640, 0, col_base=0x00000, out_base=0x10000, scale=scale, lag=2),
+         config_word(CFG_SCALE, factor=-640, list=0, ref=0)),
+        (Picture(384, 640, 1, col_base=0x04000, out_base=0x14000, scale=scale, lag=2), RESERVED_PACKET),
+        (Picture(1152, 640, 0, col_base=0x08000, out_base=0x18000, scale=scale, lag=3),
+         config_word(CFG_SCALE, factor=896, list=1, ref=0)),
+    ]
+    memory = memory_image(rng, [(picture.col_base, picture.rows() * picture.columns()) for picture, _ in pictures])
+    case = Case("row_end_packet", seed, memory)
+    style = Style(requests=(1, 2), stop={32: 0.5, 16: 0.8, 8: 0.9, 4: 0.9, 2: 0.9, 1: 1.0})
+    for picture, packet in pictures:
+        configured = set()
+        for row in range(picture.rows()):
+            core = row % CORES
+            for column in range(picture.columns()):
+                if core not in configured:
+                    send_picture_config(case, core, picture)
+                    configured.add(core)
+                start_ctu(case, core, picture, row, column)
+                if (row, column) == (0, picture.columns() - 1):
+                    code_packet_ctu(case, picture, row, column, style, packet)
+                else:
+                    code_ctu(case, picture, row, column, style)
+    case.note("Each picture has five CTU rows, so the last CTU of row 0 is coded while CTU (4, 0) is prefetched.")
+    return case
+
+
+# Pictures of one CTU row on core 0, each reading as collocated motion the blocks that the picture before
+# wrote, with the parity alternating. The next picture's packets and CTU start follow the last end-of-CTU
+# commit at once, while its compressed records may still be on their way to the NoC. Every picture writes
+# an area of its own, because the testbench takes a second write of an answered block as a fault.
+def case_picture_chain(seed):
+    rng = random.Random(seed)
+    widths = (128, 256, 256, 128, 128, 384, 384)
+    areas = [0x02000 + 0x800 * number for number in range(len(widths) + 1)]
+    case = Case("picture_chain", seed, memory_image(rng, [(areas[0], 3)]))
+    style = Style(requests=(2, 3), stop={32: 0.4, 16: 0.7, 8: 0.8, 4: 0.85, 2: 0.9, 1: 1.0}, ibc_request=0.0)
+    for number, width in enumerate(widths):
+        picture = Picture(width, 128, number % 2, col_base=areas[number], out_base=areas[number + 1],
+                          scale=scale_table((256, -512), (384,)))
+        code_picture(case, picture, style)
+        case.note(f"picture {number}: {width}x128, parity {picture.parity}, collocated base {picture.col_base:#x}, "
+                  f"output base {picture.out_base:#x}")
+    return case
+
+
+# A picture of two CTUs, 32 lines high, coded by core 0 and rerun after every core reset. It reads and
+# writes separate areas and issues at least four bursts, one for each entry of the command FIFO.
+def case_idle_core_reset(seed):
+    rng = random.Random(seed)
+    picture = Picture(256, 32, 0, col_base=0x01000, out_base=0x03000, scale=scale_table((256, 320), (-256,)))
+    case = Case("idle_core_reset", seed, memory_image(rng, [(picture.col_base, 3)]))
+    code_picture(case, picture, Style(requests=(1, 2)))
+    case.note("One 256x32 picture on core 0: two CTUs of 32x8 units, collocated reads and two compressed writes.")
+    return case
+
+
 CASES = {
     "latency": case_latency,
     "workload": case_workload,
@@ -849,6 +938,9 @@ CASES = {
     "order": case_order,
     "pictures": case_pictures,
     "handoff": case_handoff,
+    "row_end_packet": case_row_end_packet,
+    "picture_chain": case_picture_chain,
+    "idle_core_reset": case_idle_core_reset,
 }
 
 

@@ -356,6 +356,9 @@ class Partition:
     def ctus_per_row(self):
         return (self.width + CTU_SAMPLES - 1) // CTU_SAMPLES
 
+    def ctu_rows(self):
+        return (self.height + CTU_SAMPLES - 1) // CTU_SAMPLES
+
     def inside_picture(self, ux, uy):
         x = (self.column * CTU_UNITS + ux) * 4
         y = (self.row * CTU_UNITS + uy) * 4
@@ -377,7 +380,7 @@ class Cluster:
         self.memory = list(memory) if memory is not None else [0] * MEMORY_WORDS
         self.partitions = [Partition(core) for core in range(CORES)]
         self.lines = {}
-        self.written_words = set()
+        self.written_words = {}
 
     # Neighbor access
 
@@ -422,8 +425,13 @@ class Cluster:
         word_index = address // 8
         if not 0 <= word_index < MEMORY_WORDS:
             raise AssertionError(f"core {part.core}: collocated read at {address:#x} outside the memory image")
-        if word_index in self.written_words:
-            raise AssertionError(f"core {part.core}: collocated read at {address:#x} hits compressed output")
+        # Only a partition's own earlier writes are ordered ahead of its reads
+        output_end = part.out_base + part.ctus_per_row() * part.ctu_rows() * CTU_BYTES
+        if part.out_base <= address < output_end:
+            raise AssertionError(f"core {part.core}: collocated read at {address:#x} inside the picture's own output")
+        if self.written_words.get(word_index, part.core) != part.core:
+            raise AssertionError(f"core {part.core}: collocated read at {address:#x} hits compressed output "
+                                 f"of core {self.written_words[word_index]}")
         return self.memory[word_index]
 
     def collocated(self, part, request):
@@ -719,7 +727,7 @@ class Cluster:
             if address % 8 or not 0 <= address // 8 < MEMORY_WORDS:
                 raise AssertionError(f"compressed write at {address:#x} outside the memory image")
             self.memory[address // 8] = compress_record(record)
-            self.written_words.add(address // 8)
+            self.written_words[address // 8] = part.core
 
     # Port level
 
