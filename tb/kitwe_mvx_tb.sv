@@ -1495,6 +1495,292 @@ module kitwe_mvx_tb;
     end while ((write ? noc_write_beats : noc_read_beats) == start_count);
   endtask
 
+  // Packets inside a CTU, picture chains and core resets of an idle block
+  localparam int IDLE_RESETS = 24;
+  localparam int IDLE_WINDOW_LIMIT = 20000;
+  // A packet inside a CTU waits for the prefetch of the next CTU, which the rows below release within a
+  // few CTU times
+  localparam int PACKET_WAIT_LIMIT = 4000;
+
+  bit      packet_watch_on = 1'b0;
+  bit      write_order_on = 1'b0;
+  bit      idle_watch = 1'b0;
+  longint  port_out_base [CORES];
+  int      port_columns [CORES];
+  int      port_row [CORES];
+  int      port_column [CORES];
+  int      port_commits [CORES];
+  int      packet_cycle [CORES];
+  int      packet_type [CORES];
+  int      owed_writes [longint];
+  bit      committed_block [longint];
+  longint  issued_writes [$];
+  bit      read_seen = 1'b0;
+  int      order_checks = 0;
+  int      reads_after_write = 0;
+  int      idle_edges = 0;
+  int      idle_window = 0;
+  int      idle_bursts = 0;
+
+  initial
+    for (int k = 0; k < CORES; k++) begin
+      port_out_base[k] = 0;
+      port_columns[k] = 0;
+      port_row[k] = 0;
+      port_column[k] = 0;
+      port_commits[k] = 0;
+      packet_cycle[k] = -1;
+      packet_type[k] = 0;
+    end
+
+  // Follow configuration packets and end-of-CTU commits at the core ports
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      owed_writes.delete();
+      for (int k = 0; k < CORES; k++) begin
+        port_commits[k] = 0;
+        packet_cycle[k] = -1;
+      end
+    end else begin
+      for (int k = 0; k < CORES; k++) begin
+        for (int l = 0; l < LANES; l++) begin
+          logic [REQ_W-1:0] word;
+          word = req_data[k][REQ_W*l +: REQ_W];
+          if (req_valid[k][l] !== 1'b1 || req_ready[k][l] !== 1'b1 || !word[REQ_CONFIG])
+            continue;
+          case (word[CFG_TYPE +: 4])
+            CFG_PICTURE: port_columns[k] = (int'(word[15:0]) + 127) / 128;
+            CFG_OUT_BASE: port_out_base[k] = longint'(word[39:0]);
+            CFG_CTU_START: begin
+              port_row[k] = int'(word[5:0]);
+              port_column[k] = int'(word[11:6]);
+              port_commits[k] = 0;
+              if (idle_watch) begin
+                idle_watch = 1'b0;
+                $display("INFO idle core reset: window closed by the CTU start of core %0d after %0d noc_clk edges",
+                         k, idle_edges);
+              end
+            end
+            default: ;
+          endcase
+          if (packet_watch_on && port_commits[k] > 0) begin
+            packet_cycle[k] = cycle;
+            packet_type[k] = int'(word[CFG_TYPE +: 4]);
+            $display("INFO core %0d: packet of type %0d accepted inside CTU (%0d, %0d) after %0d commits, cycle %0d",
+                     k, packet_type[k], port_row[k], port_column[k], port_commits[k], cycle);
+          end
+        end
+
+        // Owe a write to the CTU's block once its end-of-CTU commit is accepted
+        if (cmt_valid[k] === 1'b1 && cmt_ready[k] === 1'b1) begin
+          port_commits[k] = cmt_data[k][CMT_END_OF_CTU] ? 0 : port_commits[k] + 1;
+          if (cmt_data[k][CMT_END_OF_CTU]) begin
+            longint address;
+            address = port_out_base[k] + longint'(port_row[k] * port_columns[k] + port_column[k]) * 512;
+            committed_block[address] = 1'b1;
+            if (write_order_on)
+              owed_writes[address] = owed_writes.exists(address) ? owed_writes[address] + 1 : 1;
+          end
+        end
+
+        // The readies rise again once the packet is applied
+        if (packet_cycle[k] >= 0 && cycle >= packet_cycle[k] + 2 && req_ready[k] !== '0) begin
+          $display("INFO core %0d: packet of type %0d applied, readies high %0d cycles after its transfer",
+                   k, packet_type[k], cycle - packet_cycle[k]);
+          packet_cycle[k] = -1;
+        end else if (packet_cycle[k] >= 0 && cycle - packet_cycle[k] > PACKET_WAIT_LIMIT) begin
+          note_error($sformatf("core %0d: packet of type %0d inside CTU (%0d, %0d) not applied %0d cycles after its transfer",
+                               k, packet_type[k], port_row[k], port_column[k], PACKET_WAIT_LIMIT));
+          show_status();
+          finish_bench(1'b0);
+        end
+      end
+    end
+  end
+
+  // Hold every collocated read until the writes owed to its block have their responses
+  always @(posedge noc_clk) begin
+    if (!noc_rst_n) begin
+      issued_writes.delete();
+      read_seen = 1'b0;
+    end else begin
+      if (m_axi_arvalid === 1'b1 && !read_seen) begin
+        longint address;
+        address = longint'(m_axi_araddr);
+        read_seen = 1'b1;
+        if (committed_block.exists(address))
+          reads_after_write++;
+        if (write_order_on) begin
+          order_checks++;
+          if (owed_writes.exists(address) && owed_writes[address] > 0)
+            note_error($sformatf("collocated read of %h at the AXI port before the write of that block has its response (%0d owed)",
+                                 address, owed_writes[address]));
+        end
+      end
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1)
+        read_seen = 1'b0;
+      if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1)
+        issued_writes.push_back(longint'(m_axi_awaddr));
+      if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1 && issued_writes.size() != 0) begin
+        longint address;
+        address = issued_writes.pop_front();
+        if (owed_writes.exists(address) && owed_writes[address] > 0)
+          owed_writes[address]--;
+      end
+    end
+  end
+
+  // No burst may start after a core reset of an idle block until a CTU start is accepted again
+  always @(posedge noc_clk) begin
+    if (idle_watch && noc_rst_n) begin
+      idle_edges++;
+      if (m_axi_arvalid !== 1'b0 || m_axi_awvalid !== 1'b0) begin
+        if (idle_bursts == 0 || idle_window != idle_edges - 1)
+          note_error($sformatf("idle core reset: arvalid %b awvalid %b at noc_clk edge %0d after core_rst_n fell, address %h",
+                               m_axi_arvalid, m_axi_awvalid, idle_edges,
+                               (m_axi_arvalid !== 1'b0) ? m_axi_araddr : m_axi_awaddr));
+        idle_window = idle_edges;
+        idle_bursts++;
+      end
+      if (idle_edges > IDLE_WINDOW_LIMIT) begin
+        $display("ERROR idle core reset: no CTU start accepted within %0d noc_clk edges of the reset", IDLE_WINDOW_LIMIT);
+        finish_bench(1'b0);
+      end
+    end
+  end
+
+  // Drop core_rst_n a set time after a rising noc_clk edge and a set time before a rising core_clk edge
+  task automatic place_core_reset(input int after_noc_ps, input int before_core_ps, input realtime hold_ns,
+                                  input string label);
+    realtime fall;
+    realtime phase;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      fall = $realtime + core_period - real'(before_core_ps) / 1000.0;
+      phase = fall - last_noc_edge;
+      while (phase >= noc_period)
+        phase -= noc_period;
+      waited++;
+      if (waited > 4000) begin
+        $display("ERROR %s: no core_clk edge gives the fall phase %0d ps", label, after_noc_ps);
+        finish_bench(1'b0);
+      end
+    end while (phase * 1000.0 < real'(after_noc_ps - 10) || phase * 1000.0 > real'(after_noc_ps + 10));
+    #(fall - $realtime);
+    if (noc_busy)
+      note_error($sformatf("%s: the NoC model still has a burst open at the reset", label));
+    $display("INFO %s: core_rst_n at %.3f ns, %0d ps after noc_clk, %0d ps before core_clk, held %.1f ns", label,
+             $realtime, int'((phase) * 1000.0), before_core_ps, hold_ns);
+    core_rst_n = 1'b0;
+    restart_generation++;
+    fairness_on = 1'b0;
+    answered.delete();
+    unanswered_at_reset.delete();
+    write_fresh = write_total;
+    idle_edges = 0;
+    idle_bursts = 0;
+    idle_watch = 1'b1;
+    #(hold_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Reset the cores of an idle block over a sweep of fall phases, after every burst has its response
+  task automatic run_idle_core_resets(input string label);
+    int resets;
+    int caught;
+    int bursts;
+    resets = IDLE_RESETS;
+    void'($value$plusargs("idle_resets=%d", resets));
+    require_rerun_safe();
+    caught = 0;
+    bursts = 0;
+    for (int i = 0; i < resets; i++) begin
+      int before_core;
+      complete_case($sformatf("%s rerun %0d", label, i));
+      bursts = noc_read_bursts + noc_write_bursts - bursts;
+
+      // Sweep the fall over the noc_clk period in 40 ps steps, with the next core_clk edge close behind
+      // on most resets, because the core side then acts on the reset before the NoC side sees it
+      case (i % 4)
+        0: before_core = 30;
+        1: before_core = 90;
+        2: before_core = 150;
+        default: before_core = 400;
+      endcase
+      place_core_reset(25 + 40 * (i % 24), before_core, RESET_NS + 2.0 * real'(i % 7),
+                       $sformatf("%s %0d", label, i));
+      while (idle_watch)
+        @(posedge noc_clk);
+      if (idle_bursts != 0)
+        caught++;
+      $display("INFO %s %0d: %0d bursts in the rerun before the reset, %0d noc_clk cycles with a burst after it",
+               label, i, bursts, idle_bursts);
+      bursts = noc_read_bursts + noc_write_bursts;
+    end
+    complete_case({label, " last rerun"});
+    $display("INFO %s: %0d of %0d core resets of the idle block were followed by a burst", label, caught, resets);
+  endtask
+
+  // Run one of the cases above, after the test of the run when it names them in +then
+  task automatic run_port_case(input string name);
+    case (name)
+      "row_end_packet": begin
+        packet_watch_on = 1'b1;
+        complete_case(name);
+        packet_watch_on = 1'b0;
+      end
+      "picture_chain": begin
+        write_order_on = 1'b1;
+        committed_block.delete();
+        owed_writes.delete();
+        reads_after_write = 0;
+        complete_case(name);
+        write_order_on = 1'b0;
+        $display("INFO %s: %0d collocated reads checked, %0d of them of blocks written earlier", name,
+                 order_checks, reads_after_write);
+        if (reads_after_write == 0)
+          note_error($sformatf("%s: no collocated read of a block that the case wrote", name));
+      end
+      "idle_core_reset": run_idle_core_resets(name);
+      default: begin
+        $display("ERROR unknown case %s", name);
+        finish_bench(1'b0);
+      end
+    endcase
+  endtask
+
+  task automatic run_followers();
+    string list;
+    int first;
+    if (!$value$plusargs("then=%s", list))
+      return;
+    list = {list, ","};
+    first = 0;
+    for (int i = 0; i < list.len(); i++) begin
+      string name;
+      if (list[i] != ",")
+        continue;
+      name = list.substr(first, i - 1);
+      first = i + 1;
+      if (name == "")
+        continue;
+
+      // Load the next case and start it from both resets
+      $display("INFO then %s", name);
+      case_name = name;
+      case_dir = {"tests/cases/", name};
+      request_total = 0;
+      load_case();
+      map_read_blocks();
+      apply_reset(1'b1, 1'b1, {name, " start"});
+      run_port_case(name);
+      if (errors + set_errors + noc_errors != 0)
+        finish_bench(1'b0);
+    end
+  endtask
+
   // Figures
   task automatic report_throughput();
     real total;
@@ -1787,10 +2073,12 @@ module kitwe_mvx_tb;
             apply_reset(1'b1, 1'b1, "both_resets restart");
         end
       end
+      "row_end_packet", "picture_chain", "idle_core_reset": run_port_case(test_name);
       default: begin
         complete_case(test_name);
       end
     endcase
+    run_followers();
 
     if (test_name == "workload" || test_name == "stalls")
       report_throughput();
