@@ -15,7 +15,7 @@ BENCH_RUNS = [
     "+test=workload",
     "+test=latency",
     "+test=edges",
-    "+test=order",
+    "+test=order +then=row_end_packet,picture_chain,idle_core_reset",
     "+test=pictures",
     "+test=stalls +seed=3",
     "+test=core_reset +seed=5",
