@@ -1574,10 +1574,21 @@ Testbench
 
 ``core_clk`` runs at 0.714 ns and ``noc_clk`` at 1.000 ns from a phase taken
 from the seed, so the edges of the two clocks move against each other
-through every run. Every reset lasts exactly 16 ns. ``noc_rst_n`` always
-resets the NoC memory model with it. A reset in the middle of a run falls
-between 10% and 80% of a ``core_clk`` cycle and at least 30 ps from a
-rising ``noc_clk`` edge.
+through every run. Every reset lasts 16 ns, except those of the
+``idle_core_reset`` test. ``noc_rst_n`` always resets the NoC memory model
+with it. A reset in the middle of a run falls between 10% and 80% of a
+``core_clk`` cycle and at least 30 ps from a rising ``noc_clk`` edge.
+
+The ``idle_core_reset`` test places its core resets instead, because a
+reset that reaches the core side of the NoC port well before the NoC side
+sees it is the hazard under test. It reruns its case after each of 24 core
+resets of the idle block, with every burst answered. The fall is swept over
+the ``noc_clk`` period in 40 ps steps from 25 ps after a rising edge, lies
+30, 90, 150 or 400 ps before a rising ``core_clk`` edge, and is held 16 to
+28 ns.
+
+A run can name more tests with ``+then``. Each of them loads its own case
+and starts from both resets once the test before it has passed.
 
 Each core is driven from its op file. Requests go to their lane at once and
 in order, a commit or configuration packet is presented only when every
@@ -1616,6 +1627,15 @@ The testbench checks:
   before its own transfer, and leaves out the last two cycles.
 * the list rate of the unstalled ``workload`` run: ``cycles_per_list`` at
   most 4.0
+* a configuration packet inside a CTU, in ``row_end_packet``: it must be
+  applied within 4,000 cycles of its transfer
+* the order of a collocated read after a write of the same block, in
+  ``picture_chain``: once the end-of-CTU commit of a CTU is accepted, no read
+  of its block may reach the AXI port before the write of that block has its
+  response
+* nothing new after a core reset of an idle block, in ``idle_core_reset``:
+  no ``m_axi_arvalid`` or ``m_axi_awvalid`` from the fall of ``core_rst_n``
+  until a core has a ``CTU_START`` accepted again
 
 Case files that cannot be read or do not fit the build fail the run before
 it starts.
@@ -1665,7 +1685,9 @@ Plusargs                                            Case       Drives and checks
                                                                an eight-column picture whose row 1 starts after row 0 ends
 ``+test=edges``                                     edges      requests on the CTU top and left edges                           1
 ``+test=order``                                     order      requests after overlapping commits, CTU and row starts           4, 15
-                                                               right after large end-of-CTU commits
+                                                               right after large end-of-CTU commits, then the
+                                                               ``row_end_packet``, ``picture_chain`` and ``idle_core_reset``
+                                                               tests on their own cases
 ``+test=pictures``                                  pictures   13 pictures of 1 to 6 CTU rows, fewer rows than cores, their     5, 6, 17
                                                                own bases, factors up to 4095 and lags
 ``+test=stalls +seed=3``                            workload   random back-pressure and gaps on every channel                   1
@@ -1685,8 +1707,9 @@ Plusargs                                            Case       Drives and checks
 The ``both_resets`` run also passes ``+verilator+rand+reset+2
 +verilator+seed+11`` for the random start state, and the ``noc_reset`` run
 passes ``+pair_resets=4`` for the number of resets with both write buffers
-waiting. The review column names
-the case in the design review.
+waiting. The ``order`` run also passes
+``+then=row_end_packet,picture_chain,idle_core_reset``. The review column
+names the case in the design review.
 
 ==============================  ==============================  ===============  ========  =======
 Figure                          Run                             Measured         Limit     Status
