@@ -60,6 +60,8 @@ module kitwe_noc_port #(
   logic        noc_ack_synced;
   logic        core_link_up;
   logic        noc_link_up;
+  logic        command_write_clear;
+  logic        response_write_clear;
 
   logic        command_push;
   logic [32:0] command_push_data;
@@ -134,10 +136,16 @@ module kitwe_noc_port #(
     .data_out (noc_ack_synced)
   );
 
-  // Burst control, cleared on either side whenever the link is down
+  // Clear a write pointer only once the reading side is seen off the link.
+  // A pointer cleared while the reader still pops crosses as a jump of several bits, and the reader then
+  // takes an old or never-written entry for a new one.
+  assign command_write_clear = !core_link_up && !noc_ack_synced;
+  assign response_write_clear = !noc_link_up && !core_request_synced;
+
+  // Burst control, read side cleared whenever its own side is off the link
   kitwe_async_fifo #(.WIDTH(33), .DEPTH_LOG(2)) u_command_fifo (
     .write_clk   (core_clk),
-    .write_clear (!core_link_up),
+    .write_clear (command_write_clear),
     .push        (command_push),
     .push_data   (command_push_data),
     .full        (command_full),
@@ -150,7 +158,7 @@ module kitwe_noc_port #(
 
   kitwe_async_fifo #(.WIDTH(2), .DEPTH_LOG(2)) u_response_fifo (
     .write_clk   (noc_clk),
-    .write_clear (!noc_link_up),
+    .write_clear (response_write_clear),
     .push        (response_push),
     .push_data   (response_push_data),
     .full        (response_full),
