@@ -33,7 +33,6 @@ module kitwe_line_store
   logic [PORTS-1:0]   run_row0_clear;
   logic [5:0]         run_column [PORTS];
   logic [5:0]         run_x_end [PORTS];
-  logic [PORTS-1:0]   run_sb_parity;
   logic [PORTS-1:0]   run_sb_last;
 
   logic [PORTS-1:0]   fetch_valid;
@@ -67,7 +66,6 @@ module kitwe_line_store
   logic [5:0]         sb_row [BANKS];
   logic [BANKS-1:0]   sb_parity;
   logic [BANKS-1:0]   sb_last;
-  logic [BANKS-1:0]   sb_rest;
   logic [BANKS-1:0]   bank_data_valid;
   logic [1:0]         bank_data_port [BANKS];
   logic [REC_W-1:0]   bank_data_record [BANKS];
@@ -104,7 +102,10 @@ module kitwe_line_store
       .pop        (fetch_load[p])
     );
 
-    // Hold a row-0 run until its column shows the last row of the previous picture.
+    // Hold a row-0 run until its column shows a last row, so that no row still has to read the line.
+    // The parity is not compared, because a column right of a narrower picture shows the last row of whichever
+    // earlier picture wrote it, of either parity. Row 0 of every picture comes from one core, so the row 0 of an
+    // earlier picture that is wide enough for the column is always ahead in the same run queue.
     // The check is registered to keep the scoreboard lookup out of the bank arbitration, so a
     // row-0 run is accepted one cycle later than other runs. Once set the check stays true,
     // because only this run can move its column on from that state.
@@ -115,7 +116,7 @@ module kitwe_line_store
     always_ff @(posedge clk) begin
       if (!rst_n || run_pop[p] || run_taken[p]) begin
         run_row0_clear[p] <= 1'b0;
-      end else if (run_valid[p] && (run_sb_parity[p] != run_head[p][RUN_PARITY]) && run_sb_last[p]) begin
+      end else if (run_valid[p] && run_sb_last[p]) begin
         run_row0_clear[p] <= 1'b1;
       end
     end
@@ -242,13 +243,11 @@ module kitwe_line_store
     .update_row    (sb_row),
     .update_parity (sb_parity),
     .update_last   (sb_last),
-    .update_rest   (sb_rest),
     .fetch_column  (active_wait_column),
     .fetch_row     (fetch_sb_row),
     .fetch_parity  (fetch_sb_parity),
     .fetch_last    (fetch_sb_last),
     .run_column    (run_column),
-    .run_parity    (run_sb_parity),
     .run_last      (run_sb_last)
   );
 
@@ -272,7 +271,6 @@ module kitwe_line_store
       .sb_row           (sb_row[b]),
       .sb_parity        (sb_parity[b]),
       .sb_last          (sb_last[b]),
-      .sb_rest          (sb_rest[b]),
       .release_match    (release_match),
       .released         (bank_release[b]),
       .read_request     (bank_read_request[b]),

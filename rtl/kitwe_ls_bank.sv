@@ -21,7 +21,6 @@ module kitwe_ls_bank
   output logic [5:0]              sb_row,
   output logic                    sb_parity,
   output logic                    sb_last,
-  output logic                    sb_rest,
 
   // Fetches released by the end run in the slot
   input  logic [PORTS-1:0]        release_match [PORTS],
@@ -50,7 +49,6 @@ module kitwe_ls_bank
   logic [5:0]       slot_row;
   logic             slot_parity;
   logic             slot_last;
-  logic             slot_last_column;
   logic             slot_end;
   logic [PORTS-1:0] slot_release;
   logic [PORTS-1:0] run_release;
@@ -166,7 +164,6 @@ module kitwe_ls_bank
       slot_row <= run_word[RUN_ROW +: 6];
       slot_parity <= run_word[RUN_PARITY];
       slot_last <= run_word[RUN_LAST];
-      slot_last_column <= run_word[RUN_LAST_COLUMN];
       slot_end <= run_word[RUN_END];
       slot_release <= run_release;
     end else if (write_go) begin
@@ -183,9 +180,6 @@ module kitwe_ls_bank
 
   // Release the fetches that wait for this write
   assign released = slot_new ? slot_release : '0;
-
-  // Mark the columns right of a picture's last one as done by its last row
-  assign sb_rest = slot_last && slot_last_column;
 
   // Register the SRAM command
   always_ff @(posedge clk) begin

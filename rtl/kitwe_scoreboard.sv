@@ -14,7 +14,6 @@ module kitwe_scoreboard #(
   input  logic [5:0]       update_row [BANKS],
   input  logic [BANKS-1:0] update_parity,
   input  logic [BANKS-1:0] update_last,
-  input  logic [BANKS-1:0] update_rest,
 
   // Fetch lookups
   input  logic [5:0]       fetch_column [PORTS],
@@ -24,7 +23,6 @@ module kitwe_scoreboard #(
 
   // Run lookups
   input  logic [5:0]       run_column [PORTS],
-  output logic [PORTS-1:0] run_parity,
   output logic [PORTS-1:0] run_last
 );
 
@@ -33,25 +31,11 @@ module kitwe_scoreboard #(
   logic [COLUMNS-1:0] last;
 
   // Pick the update of each column
-  // The last row's end run of a picture's last column also stands for every column to its right, which that picture
-  // leaves unwritten. A wider picture that follows then finds its row-0 rule met there.
   logic [COLUMNS-1:0] hit;
-  logic [2:0]         hit_bank [COLUMNS];
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      hit[c] = 1'b0;
-      hit_bank[c] = 3'(c % BANKS);
-      for (int b = 0; b < BANKS; b++) begin
-        if (update_valid[b] && update_rest[b] && (update_column[b] < 6'(c))) begin
-          hit[c] = 1'b1;
-          hit_bank[c] = 3'(b);
-        end
-      end
-      if (update_valid[c % BANKS] && (update_column[c % BANKS] == 6'(c))) begin
-        hit[c] = 1'b1;
-        hit_bank[c] = 3'(c % BANKS);
-      end
+      hit[c] = update_valid[c % BANKS] && (update_column[c % BANKS] == 6'(c));
     end
   end
 
@@ -63,9 +47,9 @@ module kitwe_scoreboard #(
         parity[c] <= 1'b1;
         last[c] <= 1'b1;
       end else if (hit[c]) begin
-        row[c] <= update_row[hit_bank[c]];
-        parity[c] <= update_parity[hit_bank[c]];
-        last[c] <= update_last[hit_bank[c]];
+        row[c] <= update_row[c % BANKS];
+        parity[c] <= update_parity[c % BANKS];
+        last[c] <= update_last[c % BANKS];
       end
     end
   end
@@ -76,7 +60,6 @@ module kitwe_scoreboard #(
       fetch_row[p] = '1;
       fetch_parity[p] = 1'b1;
       fetch_last[p] = 1'b1;
-      run_parity[p] = 1'b1;
       run_last[p] = 1'b1;
       for (int c = 0; c < COLUMNS; c++) begin
         if (fetch_column[p] == 6'(c)) begin
@@ -85,7 +68,6 @@ module kitwe_scoreboard #(
           fetch_last[p] = last[c];
         end
         if (run_column[p] == 6'(c)) begin
-          run_parity[p] = parity[c];
           run_last[p] = last[c];
         end
       end
