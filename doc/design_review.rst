@@ -93,13 +93,21 @@ line-store banks. Where a case has no fix, the fourth column says why.
      - runs ``pictures`` and ``core_reset``
    * - 7
      - Resetting one side of a Gray-pointer FIFO alone left the pointers
-       apart for good and issued stale beats.
+       apart for good and issued stale beats. Clearing the command FIFO's
+       write pointer as soon as the core side left the link, while the NoC
+       side still popped for up to three ``noc_clk`` edges, let the cleared
+       pointer cross first, so a core reset alone issued an old command
+       again or one from entries never written.
      - high
      - Every crossing FIFO is reset by both resets, each synchronized into
-       the other domain. Both sides refuse transfers until both are reset
-       and the NoC side has finished its issued bursts. A write burst
-       starts only with all 64 beats present.
-     - runs ``core_reset``, ``noc_reset`` and ``both_resets``
+       the other domain. Each side clears its write pointer only once it
+       sees the reading side off the link (the core side waits for the
+       acknowledge to drop, the NoC side for the request). Both sides
+       refuse transfers until both are reset and the NoC side has finished
+       its issued bursts. A write burst starts only with all 64 beats
+       present.
+     - runs ``core_reset``, ``noc_reset`` and ``both_resets``; the clear
+       order is not checked by a run of its own
    * - 8
      - ``noc_rst_n`` alone left the NoC with transactions that the master
        no longer tracked.

@@ -775,15 +775,29 @@ own reset register. The AXI master's valid and ready outputs are low after
 the first ``noc_clk`` edge that follows the fall of ``noc_rst_n``.
 
 The two sides of the NoC port agree on a link state before either moves a
-command or response. The core side drops its request when it is reset or
-sees the NoC reset, clears its FIFO pointers, and raises the request again
-only once the NoC side's acknowledge is low. The NoC side acknowledges when
-it sees the request while the core reset is not asserted. When it sees the
-request drop or the core reset, it issues nothing new, completes every
-burst it has already issued, and only then drops its acknowledge and clears
-its pointers. Either reset therefore clears both FIFOs, and neither side
-moves a transfer until both sides are out of reset and every issued burst
-has finished.
+command or response. The core side leaves the link when it is reset, sees
+the NoC reset or sees the acknowledge drop. It drops its request and clears
+the read pointer of the response FIFO at once, and it clears the write
+pointer of the command FIFO only when it sees the acknowledge low. A write
+pointer cleared while the other side still pops crosses as a jump of
+several bits, and the reader would then take old or never-written entries
+for new commands. The core side raises the request again once the
+acknowledge is low and its own reset has ended. The NoC side acknowledges
+when it sees the request while the core reset is not asserted. When it
+sees the request drop or the core reset, it drops its acknowledge, issues
+nothing new and clears the read pointer of the command FIFO. It clears the
+write pointer of the response FIFO once it sees the request low, and it
+completes every burst it has already issued before it acknowledges a new
+request. Either reset therefore clears both FIFOs, and neither side moves a
+transfer until both sides are out of reset and every issued burst has
+finished.
+
+The NoC side sees ``core_rst_n`` through ``u_core_reset_sync_noc``, which
+passes the fall at once, and the two stages of ``u_core_up_sync``. Its link
+state leaves LINK_UP at the third rising ``noc_clk`` edge after the fall,
+and a command taken in the cycle before that edge still raises
+``m_axi_arvalid`` or ``m_axi_awvalid`` at it. A fall inside the first
+stage's setup window can add one edge.
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +824,10 @@ has finished.
      - a complete slot goes on being delivered
      - low
    * - ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``
-     - bursts already issued complete, nothing new until the link is up
+     - a burst whose command the NoC side holds can still start up to the
+       third rising ``noc_clk`` edge after the fall (the fourth if the fall
+       meets the first edge's setup window), then bursts already issued
+       complete and nothing new starts until the link is up
      - low during the reset, then every read and write without a response
        is issued again, writes first
      - low

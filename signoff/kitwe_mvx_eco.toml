@@ -116,20 +116,20 @@ reason = "Gray-coded pointers of the burst-control FIFOs and the link request an
 [[crossing]]
 scheme = "qualified"
 from = ["u_noc_port.u_response_fifo.entry", "u_noc_port.u_command_fifo.entry"]
-reason = "flip-flop FIFO words, read on the other clock only after their Gray write pointer has crossed through its synchronizer"
+reason = "flip-flop FIFO words, read on the other clock only after their Gray write pointer has crossed through its synchronizer. A write pointer is cleared only once its side sees the reading side off the link, so a cleared pointer never reaches a side that still pops, and no old or unwritten word is read as new."
 
 # Resets, released through two-stage synchronizers in each domain that they clear
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through synchronizers in core_clk and in noc_clk"
+reason = "asserted asynchronously in both clocks and released through synchronizers in core_clk and in noc_clk. The NoC side sees the assertion through two more noc_clk stages and leaves the link at the third rising edge after the fall, so a burst whose command it already holds can still start up to that edge. The core side leaves the link at its next edge and clears the command FIFO's write pointer only after the NoC side's acknowledge has dropped."
 
 [[crossing]]
 scheme = "reset"
 from = ["noc_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through synchronizers in noc_clk and in core_clk"
+reason = "asserted asynchronously in both clocks and released through synchronizers in noc_clk and in core_clk. The AXI valid outputs drop at the first noc_clk edge after the fall and the core side leaves the link at its next core_clk edge, so no burst starts during the reset. The NoC side clears the response FIFO's write pointer only after the core side's request has dropped."
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
