@@ -295,7 +295,7 @@ the end-of-CTU run leaves the partition's output register in cycle 2. The
 bottom line is the last 4x4 row inside the picture, so a partial last CTU
 row writes one too. Bit 145 (``last``) of a run is set on every run of the
 picture's last CTU row and bit 146 (``last_col``) on every run of its last
-CTU column.
+CTU column, which the line store does not use.
 
 When the end-of-CTU commit has written, the partition reads the top-left
 unit of each 16x16 block from the motion field, one a cycle in record
@@ -588,20 +588,20 @@ Scoreboard
 The scoreboard holds, for each of the 60 columns, the last row committed
 (6 bits), the picture parity and a last-row flag. A core reset sets every
 column to row 63, parity 1 and the flag set, which reads as the last row of
-an odd picture. The first picture after a core reset must therefore have
-parity 0.
+an odd picture, so the first row-0 run of every column may write and no
+fetch is released before a row 0 has ended its column.
 
 A column advances in the first slot cycle of a run with ``end`` set, and
-then shows that run's row, parity and ``last`` bit. The end run of the last
-row's last column (``last`` and ``last_col`` both set) also advances every
-column to its right, because a wider picture that follows must find its
-row-0 rule met in columns that this picture never wrote.
+then shows that run's row, parity and ``last`` bit. No run advances another
+column. A narrower picture therefore leaves the columns to its right
+showing the rows of the last picture that wrote them, which may still be
+working there.
 
 =====================  ========================================================================
 Request                Released when column ``wait_col`` (fetch) or ``column`` (run) shows
 =====================  ========================================================================
 fetch                  exactly the fetch's ``row`` with the same parity, not marked as a last row, and no run of the fetch's own port waits in its queue
-run of row 0           the other parity with the last-row flag set
+run of row 0           a row with the last-row flag set, of either parity
 run of any other row   not held
 =====================  ========================================================================
 
@@ -616,6 +616,17 @@ row of the picture before last, which has the same parity. Both checks are
 registered. A row-0 run is therefore accepted one cycle later than other
 runs, and once its check has passed it stays passed, because only that run
 can move its column on.
+
+The row-0 rule asks for the last-row flag alone. A column that shows a last
+row has no reader left, whichever picture wrote it, because no row reads
+the line of a last row. Row 0 of every picture comes from core 0 in
+picture order, so a picture that covers the column has ended its row 0
+there before the next picture's row-0 runs reach the head of that queue. A
+parity check would hold a wider picture forever in the columns right of a
+narrower one when the picture that wrote them last has the wider picture's
+parity. Marking those columns as done when the narrower picture ends would
+hide the rows that the picture before it has still to fetch, and let row 0
+of the next picture overwrite them.
 
 The fetch check also takes a match from the bank that accepts the end run,
 so a fetch is released in the cycle in which the scoreboard is written and
@@ -1308,14 +1319,16 @@ bottom line as one or two runs, the last with ``end`` set, either after
 waiting for its above line or at once (an intra CTU). Both choices are
 explored. Fetches, runs and the scoreboard follow the rules of section Top.
 Pictures 0 and 1 can be given fewer rows (``NROW0``, ``NROW1``) than the
-later ones (``NROW``). A partition with no row in a picture goes straight
-on to the next picture in which it has one.
+later ones (``NROW``), and fewer columns (``NCOL0``, ``NCOL1``) than the
+line store (``NCOL``), which is also the width of the later pictures. A
+partition with no row in a picture goes straight on to the next picture in
+which it has one.
 
 The model checks:
 
 * Ownership. A run writes a record only if it holds the line of the row
-  above in the same picture, or for row 0 the last row of the previous
-  picture.
+  above in the same picture, or for row 0 the last row of the latest
+  earlier picture that covers the column.
 * Data. Every record read by a fetch for row ``r`` holds row ``r - 1`` of
   the same picture.
 * Order. A run of row ``r`` to column ``c`` is written only after the
@@ -1326,7 +1339,7 @@ The model checks:
   column shows, because the parity alone cannot tell picture ``p`` from
   ``p + 2``.
 * Deadlock. Every state but the final one has a move, and the final state
-  holds the last row of the last picture in every column.
+  holds in every column the last row of the latest picture that covers it.
 
 =======  ==============================================================  ===================
 Variant  Rule                                                            Expected result
@@ -1341,6 +1354,9 @@ Variant  Rule                                                            Expecte
 6        as 0, fetch also held while its port has a run queued           pass
 7        as 0, a picture's first CTU start held while the partition      pass
          has a run queued
+8        as 6, row 0 held for the other parity with the last-row flag,   ownership error
+         and the last row's end run of a picture's last column marking
+         every column to its right
 =======  ==============================================================  ===================
 
 The design variant passes at 1, 2, 3, 4 and 6 columns, lags 2 and 3, and
@@ -1375,6 +1391,22 @@ messages_start_hold_326_col2   7        3, 2, 6     2        2    pass          
 messages_start_hold_326_lag3   7        3, 2, 6     3        3    pass                   84,930
 messages_start_hold_3266       7        3, 2, 6, 6  3        2    pass                   169,808
 =============================  =======  ==========  =======  ===  =====================  =======
+
+The width runs also have 4 ports and 2 records, and give the rows and the
+columns of each picture. Their results and states are from the same
+``make model``, on the RTL's rule without the marking of columns.
+
+=============================  =======  ==========  ==========  ===  =====================  =======
+Run                            Variant  Rows        Columns     Lag  Result                 States
+=============================  =======  ==========  ==========  ===  =====================  =======
+messages_widths                6        2, 1, 2     3, 1, 3     2    pass                   5,237
+messages_widths_marked         8        2, 1, 2     3, 1, 3     2    ownership error        1,757
+messages_widths_col4           6        2, 1, 2     4, 2, 4     2    pass                   11,575
+messages_widths_lag3           6        2, 1, 2     4, 1, 4     3    pass                   9,937
+messages_widths_narrow_first   6        1, 2, 2     1, 3, 3     2    pass                   3,909
+messages_widths_326            6        3, 2, 6     3, 1, 3     2    pass                   150,847
+messages_widths_3266           6        3, 2, 6, 6  3, 1, 3, 3  2    pass                   215,719
+=============================  =======  ==========  ==========  ===  =====================  =======
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1421,6 +1453,16 @@ deadlocks pictures one or two CTUs wide.
 
 Without the row-0 rule, core 0 writes row 0 of the next picture over row
 4's line before core 1 has fetched it for row 5.
+
+A narrower picture between two wider ones needs the row-0 rule without the
+parity. Variant 8 holds row 0 for the other parity and marks the columns
+right of a picture as done by its last row. With pictures of 2, 1 and 2
+rows and of 3, 1 and 3 columns, the end run of the narrow picture's only
+CTU marks columns 1 and 2 while row 1 of picture 0 has not yet reached
+them. Row 0 of picture 2 then finds its rule met there and overwrites row
+0 of picture 0 before row 1 has fetched it. The built rule, the last-row
+flag of either parity with no marking, passes every width run in the table
+below.
 
 A partition can skip pictures with fewer CTU rows than cores and then
 start a picture of the same parity as a column's stale state. In the
@@ -1480,14 +1522,13 @@ What the models leave out
 The message model has no timing and no round-robin, so it covers every
 order but no latency. A fetch reads and returns in one step. Lines have two
 records, runs are one or two per CTU, and a zero-count end run is not
-modelled. At most four pictures run, only pictures 0 and 1 can be short,
-and every picture has the same width. A partition queues at most two runs,
+modelled. At most four pictures run, and only pictures 0 and 1 can be
+short or narrower than the line store. A partition queues at most two runs,
 so a stale column can be met only within two columns of the end of its
 last row. The built rule passes pictures of 3, 2 and 6 rows at 4 columns
 for that reason alone, and fails them when three runs can be queued. The
 lag is fixed for a whole run. The left column, the corner register, the
-collocated path, resets, configuration packets and the marking of columns
-right of a picture's last one are outside the model.
+collocated path, resets and configuration packets are outside the model.
 
 The pipeline model has one row per port, no next-row prefetch and no
 picture change, so the row-0 rule is met at reset only. It has three ports,

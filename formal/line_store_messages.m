@@ -2,6 +2,7 @@
 
 const
   NPORT: 4;
+  -- Line store columns, and the width of pictures from 2 on
   NCOL: 3;
   NREC: 2;
   NROW: 6;
@@ -12,6 +13,10 @@ const
   NROW0: NROW;
   NROW1: NROW;
 
+  -- Columns of pictures 0 and 1, at most NCOL
+  NCOL0: NCOL;
+  NCOL1: NCOL;
+
   -- 0 separate run and fetch channels with the run hold
   -- 1 one in-order channel per port, runs queued behind fetches
   -- 2 as 0 without the row-0 rule
@@ -20,6 +25,8 @@ const
   -- 5 as 0 with fetches released on any last row
   -- 6 as 0 with fetches held while their port has a run queued
   -- 7 as 0 with a picture start held while the partition has a run queued
+  -- 8 as 6 with row 0 held for the other parity, and the columns right of a
+  --   picture marked as its last row by the end run of its last column
   VARIANT: 0;
 
   FETCH_DEPTH: 4;
@@ -50,6 +57,7 @@ type
     wait_col: col_t;
     end_flag: boolean;
     last_row: boolean;
+    last_col: boolean;
   end;
 
   phase_t: enum { CTU_START, CTU_BODY, FINISHED };
@@ -113,10 +121,22 @@ begin
   return NPIC;
 end;
 
-function wait_column(c: col_t): col_t;
+-- Index of the last column of picture p
+function right_column(p: pic_t): col_t;
 begin
-  if c + LAG - 1 > NCOL - 1 then
+  if p = 0 then
+    return NCOL0 - 1;
+  elsif p = 1 then
+    return NCOL1 - 1;
+  else
     return NCOL - 1;
+  end;
+end;
+
+function wait_column(c: col_t; p: pic_t): col_t;
+begin
+  if c + LAG - 1 > right_column(p) then
+    return right_column(p);
   else
     return c + LAG - 1;
   end;
@@ -144,15 +164,15 @@ begin
   alias p: part[k] do
     if p.row > 0 & p.ctu = 0 & (p.row = k | VARIANT = 4) then
       n := n + 1;
-      if NCOL > 1 then n := n + 1; end;
+      if right_column(p.pic) > 0 then n := n + 1; end;
     end;
-    if p.row > 0 & p.ctu < NCOL - 1 then
+    if p.row > 0 & p.ctu < right_column(p.pic) then
       n := n + 1;
-      if p.ctu + 2 <= NCOL - 1 then n := n + 1; end;
+      if p.ctu + 2 <= right_column(p.pic) then n := n + 1; end;
     end;
-    if p.ctu = NCOL - 1 & p.row + NPORT <= bottom_row(p.pic) & VARIANT != 4 then
+    if p.ctu = right_column(p.pic) & p.row + NPORT <= bottom_row(p.pic) & VARIANT != 4 then
       n := n + 1;
-      if NCOL > 1 then n := n + 1; end;
+      if right_column(p.pic) > 0 then n := n + 1; end;
     end;
   end;
   return n;
@@ -186,7 +206,7 @@ begin
   if whole then m.final := NREC - 1; else m.final := 0; end;
   m.row := r;
   m.pic := p;
-  m.wait_col := wait_column(c);
+  m.wait_col := wait_column(c, p);
   push(k, m);
 end;
 
@@ -202,6 +222,7 @@ begin
   m.pic := part[k].pic;
   m.end_flag := end_flag;
   m.last_row := (part[k].row = bottom_row(part[k].pic));
+  m.last_col := (part[k].ctu = right_column(part[k].pic));
   push(k, m);
 end;
 
@@ -222,7 +243,7 @@ begin
   alias p: part[k] do
     undefine p.needs_data;
     undefine p.split;
-    if p.ctu < NCOL - 1 then
+    if p.ctu < right_column(p.pic) then
       p.ctu := p.ctu + 1;
       p.phase := CTU_START;
     elsif p.row + NPORT <= bottom_row(p.pic) then
@@ -230,7 +251,7 @@ begin
       right1 := p.next_right;
       clear_row(k);
       p.got_line[0] := line0;
-      if NCOL > 1 then p.got_right[1] := right1; end;
+      if right_column(p.pic) > 0 then p.got_right[1] := right1; end;
       p.row := p.row + NPORT;
       p.ctu := 0;
       p.phase := CTU_START;
@@ -284,7 +305,7 @@ begin
     if p.row = 0 | !p.needs_data then
       return true;
     end;
-    return p.got_line[p.ctu] & (p.ctu = NCOL - 1 | p.got_right[p.ctu + 1]);
+    return p.got_line[p.ctu] & (p.ctu = right_column(p.pic) | p.got_right[p.ctu + 1]);
   end;
 end;
 
@@ -321,20 +342,35 @@ begin
   return board_shows(m.wait_col, m.row, m.pic) & (!board[m.wait_col].last | VARIANT = 5);
 end;
 
+-- A last row has no reader left, whichever picture wrote the column
 function previous_picture_done(c: col_t; p: pic_t): boolean;
 begin
-  return board[c].last & board[c].parity != p % 2;
+  if VARIANT = 8 then
+    return board[c].last & board[c].parity != p % 2;
+  end;
+  return board[c].last;
 end;
 
--- Line the write of row r expects to replace
-function predecessor(p: pic_t; r: row_t): tag_t;
+-- Last row of the latest picture before p that covers column c, 0 if none
+function covered_before(p: 0..NPIC; c: col_t): tag_t;
+var t: tag_t;
+begin
+  t := 0;
+  for q: pic_t do
+    if q < p & right_column(q) >= c then
+      t := tag(q, bottom_row(q));
+    end;
+  end;
+  return t;
+end;
+
+-- Line the write of row r at column c expects to replace
+function predecessor(p: pic_t; r: row_t; c: col_t): tag_t;
 begin
   if r > 0 then
     return tag(p, r - 1);
-  elsif p > 0 then
-    return tag(p - 1, bottom_row(p - 1));
   else
-    return 0;
+    return covered_before(p, c);
   end;
 end;
 
@@ -385,15 +421,15 @@ ruleset k: port_t; needs: boolean do
     alias p: part[k] do
       if p.row > 0 & p.ctu = 0 & (p.row = k | VARIANT = 4) then
         push_fetch(k, p.pic, p.row - 1, 0, true);
-        if NCOL > 1 then push_fetch(k, p.pic, p.row - 1, 1, false); end;
+        if right_column(p.pic) > 0 then push_fetch(k, p.pic, p.row - 1, 1, false); end;
       end;
-      if p.row > 0 & p.ctu < NCOL - 1 then
+      if p.row > 0 & p.ctu < right_column(p.pic) then
         push_fetch(k, p.pic, p.row - 1, p.ctu + 1, true);
-        if p.ctu + 2 <= NCOL - 1 then push_fetch(k, p.pic, p.row - 1, p.ctu + 2, false); end;
+        if p.ctu + 2 <= right_column(p.pic) then push_fetch(k, p.pic, p.row - 1, p.ctu + 2, false); end;
       end;
-      if p.ctu = NCOL - 1 & p.row + NPORT <= bottom_row(p.pic) & VARIANT != 4 then
+      if p.ctu = right_column(p.pic) & p.row + NPORT <= bottom_row(p.pic) & VARIANT != 4 then
         push_fetch(k, p.pic, p.row + NPORT - 1, 0, true);
-        if NCOL > 1 then push_fetch(k, p.pic, p.row + NPORT - 1, 1, false); end;
+        if right_column(p.pic) > 0 then push_fetch(k, p.pic, p.row + NPORT - 1, 1, false); end;
       end;
       p.needs_data := needs;
       p.split := false;
@@ -482,7 +518,7 @@ ruleset k: port_t; i: slot_t do
     -- Check ownership and order
     for x: rec_t do
       if x >= m.first & x <= m.final then
-        if line[m.col][x] != predecessor(m.pic, m.row) then
+        if line[m.col][x] != predecessor(m.pic, m.row, m.col) then
           error "ownership: run overwrites a line that is not the one above";
         end;
       end;
@@ -500,13 +536,22 @@ ruleset k: port_t; i: slot_t do
 
     -- Advance the scoreboard
     if m.end_flag then
-      if shown[m.col] != predecessor(m.pic, m.row) then
+      if shown[m.col] != predecessor(m.pic, m.row, m.col) then
         error "unexpected end run: column does not show the row above";
       end;
       board[m.col].row := m.row;
       board[m.col].parity := m.pic % 2;
       board[m.col].last := m.last_row;
       shown[m.col] := tag(m.pic, m.row);
+      if VARIANT = 8 & m.last_row & m.last_col then
+        for c: col_t do
+          if c > m.col then
+            board[c].row := m.row;
+            board[c].parity := m.pic % 2;
+            board[c].last := true;
+          end;
+        end;
+      end;
     end;
   end;
 end;
@@ -531,6 +576,6 @@ invariant "every picture completes"
   (forall k: port_t do part[k].phase = FINISHED & part[k].count = 0 end)
   ->
   forall c: col_t do
-    shown[c] = tag(NPIC - 1, bottom_row(NPIC - 1))
-    & forall x: rec_t do line[c][x] = tag(NPIC - 1, bottom_row(NPIC - 1)) end
+    shown[c] = covered_before(NPIC, c)
+    & forall x: rec_t do line[c][x] = covered_before(NPIC, c) end
   end;
