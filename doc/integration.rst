@@ -253,8 +253,7 @@ before the link comes up again.
 
 After a core reset every core must send ``PICTURE``, ``COL_BASE``,
 ``OUT_BASE``, ``LAG`` and ``SCALE`` again, then start a new picture. The
-first picture after a core reset must have parity 0, because the
-scoreboard resets to the last row of an odd picture.
+first picture after a core reset must have parity 0.
 
 Test
 ----

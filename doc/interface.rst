@@ -73,8 +73,7 @@ edge. A request or commit accepted at either of the two edges before that is
 lost with the reset. The third edge is also the first at which the logic
 behind the ports is in reset, so no port accepts a transfer while that logic
 is in reset. The ports stay refused in the first cycle after ``core_rst_n``
-rises. The first picture after a core reset must have parity 0, because the
-scoreboard resets to the last row of an odd picture.
+rises. The first picture after a core reset must have parity 0.
 
 Motion record
 -------------
@@ -282,10 +281,10 @@ Bits       Field       Meaning
 A run with ``end`` set and ``count`` 0 only advances the scoreboard. Bit 145
 (``last``) is set on every run of the picture's last CTU row, which the
 partition knows from the picture height, and bit 146 (``last_col``) on every
-run of its last CTU column. The end run of the last row's last column also
-marks every column to its right as done by that row, because the next
-picture can be wider and its row 0 must not wait for columns that this
-picture never wrote.
+run of its last CTU column. The line store does not use bit 146. A run of
+CTU row 0 waits until its column shows a last row of any picture, so after
+a narrower picture a wider one waits, in the columns that the narrower one
+never wrote, only for the last row of the picture that wrote them.
 
 Line fetch (``ls_fetch_data``):
 
