@@ -1651,6 +1651,248 @@ module kitwe_mvx_tb;
     $display("FIGURE line_handoff_cycles %0d", worst);
   endtask
 
+  // Request rule, latency and picture changes, followed at the ports
+  localparam int LATENCY_LIMIT = 12;
+  // A stream is a run of unit (0, 0) requests, each accepted within STREAM_GAP cycles of the one before
+  localparam int STREAM_MIN = 16;
+  localparam int STREAM_GAP = 16;
+  // Sets left out at the start of a stream while the lane fills
+  localparam int STREAM_SKIP = 4;
+
+  int               port_width [CORES];
+  int               port_height [CORES];
+  int               port_row [CORES];
+  int               port_column [CORES];
+  bit               port_parity [CORES];
+  int               port_ctu_width [CORES];
+  int               port_ctu_height [CORES];
+  bit               port_started [CORES];
+  bit               zero_expected [LANE_COUNT][$];
+  logic [REQ_W-1:0] zero_word [LANE_COUNT][$];
+  int               port_requests [LANE_COUNT];
+  bit               corner_request [LANE_COUNT*MAX_SETS];
+  int               zero_checked = 0;
+  int               zero_failed = 0;
+  int               narrow_holds = 0;
+
+  // A CU must be a legal shape inside the CTU and inside the picture, else its set is all zero
+  function automatic bit breaks_request_rule(input int core, input logic [REQ_W-1:0] word);
+    int w_log;
+    int h_log;
+    int last_x;
+    int last_y;
+    w_log = int'(word[REQ_W_LOG +: 3]);
+    h_log = int'(word[REQ_H_LOG +: 3]);
+    if (w_log > 5 || h_log > 5 || w_log + h_log < 1)
+      return 1'b1;
+    last_x = int'(word[REQ_X +: 5]) + (1 << w_log) - 1;
+    last_y = int'(word[REQ_Y +: 5]) + (1 << h_log) - 1;
+    if (last_x > 31 || last_y > 31)
+      return 1'b1;
+    return (port_column[core] * 32 + last_x) * 4 >= port_width[core]
+           || (port_row[core] * 32 + last_y) * 4 >= port_height[core];
+  endfunction
+
+  // List the source and dir of each merge candidate, and the predictors that are not zero
+  function automatic string set_summary(input logic [RSP_W-1:0] set);
+    string text;
+    text = " source/dir";
+    for (int i = 0; i < 6; i++)
+      text = {text, $sformatf(" %0d/%0d", set[CAND_W*i + CAND_SOURCE +: 3], set[CAND_W*i + CAND_DIR +: 2])};
+    for (int i = 0; i < 2; i++)
+      if (set[6*CAND_W + AMVP_W*i +: AMVP_W] != '0)
+        text = {text, $sformatf(", AMVP predictor %0d not zero", i)};
+    return text;
+  endfunction
+
+  // The slowest request reads its left column and above line four times at unit (0, 0)
+  function automatic bit is_corner_request(input int core, input logic [REQ_W-1:0] word);
+    return word[REQ_X +: 5] == 0 && word[REQ_Y +: 5] == 0 && port_row[core] > 0 && port_column[core] > 0
+           && !breaks_request_rule(core, word);
+  endfunction
+
+  function automatic int last_ctu(input int samples);
+    return (samples - 4) / 128;
+  endfunction
+
+  task automatic note_port_config(input int core, input logic [REQ_W-1:0] word);
+    case (word[CFG_TYPE +: 4])
+      CFG_PICTURE: begin
+        port_width[core] = int'(word[15:0]);
+        port_height[core] = int'(word[31:16]);
+      end
+      CFG_CTU_START: begin
+        port_row[core] = int'(word[5:0]);
+        port_column[core] = int'(word[11:6]);
+        port_parity[core] = word[12];
+        port_ctu_width[core] = port_width[core];
+        port_ctu_height[core] = port_height[core];
+        port_started[core] = 1'b1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Note a picture ending while another core holds the last row of a wider picture of the other parity
+  task automatic note_port_end(input int core);
+    if (port_row[core] != last_ctu(port_ctu_height[core]) || port_column[core] != last_ctu(port_ctu_width[core]))
+      return;
+    for (int other = 0; other < CORES; other++) begin
+      if (other == core || !port_started[other] || port_parity[other] == port_parity[core]
+          || port_ctu_width[other] <= port_ctu_width[core] || port_row[other] != last_ctu(port_ctu_height[other])
+          || port_column[other] >= last_ctu(port_ctu_width[other]))
+        continue;
+      narrow_holds++;
+      $display("INFO core %0d ends a %0dx%0d picture at cycle %0d while core %0d holds row %0d of a %0dx%0d picture at column %0d",
+               core, port_ctu_width[core], port_ctu_height[core], cycle, other, port_row[other], port_ctu_width[other],
+               port_ctu_height[other], port_column[other]);
+    end
+  endtask
+
+  // Follow configuration, requests, sets and end-of-CTU commits at the core ports
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int k = 0; k < CORES; k++) begin
+        port_width[k] = 0;
+        port_height[k] = 0;
+        port_row[k] = 0;
+        port_column[k] = 0;
+        port_started[k] = 1'b0;
+      end
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        for (int i = 0; i < port_requests[n] && i < MAX_SETS; i++)
+          corner_request[n*MAX_SETS + i] = 1'b0;
+        zero_expected[n].delete();
+        zero_word[n].delete();
+        port_requests[n] = 0;
+      end
+    end else begin
+      for (int k = 0; k < CORES; k++) begin
+        for (int l = 0; l < LANES; l++) begin
+          int n;
+          logic [REQ_W-1:0] word;
+          logic [RSP_W-1:0] got;
+          n = k * LANES + l;
+          word = req_data[k][REQ_W*l +: REQ_W];
+          if (req_valid[k][l] === 1'b1 && req_ready[k][l] === 1'b1) begin
+            if (word[REQ_CONFIG]) begin
+              note_port_config(k, word);
+            end else begin
+              zero_expected[n].push_back(breaks_request_rule(k, word));
+              zero_word[n].push_back(word);
+              if (port_requests[n] < MAX_SETS)
+                corner_request[n*MAX_SETS + port_requests[n]] = is_corner_request(k, word);
+              port_requests[n]++;
+            end
+          end
+
+          // Hold the set of a request that breaks the rule to all zero
+          got = rsp_data[k][RSP_W*l +: RSP_W];
+          if (rsp_valid[k][l] === 1'b1 && rsp_ready[k][l] === 1'b1 && zero_expected[n].size() > 0) begin
+            word = zero_word[n].pop_front();
+            if (zero_expected[n].pop_front()) begin
+              zero_checked++;
+              if (got !== '0) begin
+                zero_failed++;
+                note_error($sformatf("core %0d lane %0d: set of request %s, whose CU leaves the picture or breaks the request rule, is not all zero:%s",
+                                     k, l, request_text(word), set_summary(got)));
+              end
+            end
+          end
+        end
+        if (cmt_valid[k] === 1'b1 && cmt_ready[k] === 1'b1 && cmt_data[k][CMT_END_OF_CTU])
+          note_port_end(k);
+      end
+    end
+  end
+
+  // Hold every uncontended request to the latency limit, and show that the slowest kind was measured
+  task automatic check_latency_limit();
+    int corners;
+    int worst_corner;
+    int over;
+    corners = 0;
+    worst_corner = -1;
+    over = 0;
+    for (int s = 0; s < LANE_COUNT*MAX_SETS; s++) begin
+      if (quiet_latency[s] < 0)
+        continue;
+      if (corner_request[s]) begin
+        corners++;
+        if (quiet_latency[s] > worst_corner)
+          worst_corner = quiet_latency[s];
+      end
+      if (quiet_latency[s] > LATENCY_LIMIT) begin
+        over++;
+        if (over <= SHOW_LIMIT)
+          note_error($sformatf("core %0d lane %0d: request %s took %0d cycles from acceptance to a valid set, above the limit of %0d",
+                               s / (LANES * MAX_SETS), (s / MAX_SETS) % LANES, request_text(set_request[s]),
+                               quiet_latency[s], LATENCY_LIMIT));
+      end
+    end
+    $display("INFO %0d uncontended unit (0, 0) requests with a left column and an above line, the slowest %0d cycles",
+             corners, worst_corner);
+    if (over > 0)
+      $display("INFO %0d uncontended requests above the latency limit", over);
+    if (corners == 0)
+      note_error("no uncontended unit (0, 0) request with a left column and an above line, so the latency figure misses the slowest request");
+  endtask
+
+  // Measure the set rate of back-to-back unit (0, 0) requests at the ports
+  task automatic report_streams();
+    real worst;
+    int streams;
+    worst = 0.0;
+    streams = 0;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      int start;
+      start = -1;
+      for (int i = 0; i <= set_count[n]; i++) begin
+        int s;
+        bit member;
+        s = n * MAX_SETS + i;
+        member = i < set_count[n] && corner_request[s] && receive_cycle[s] >= 0;
+        if (start >= 0 && (!member || accept_cycle[s] - accept_cycle[s - 1] > STREAM_GAP)) begin
+          if (i - start >= STREAM_MIN) begin
+            int first;
+            real rate;
+            first = n * MAX_SETS + start + STREAM_SKIP;
+            rate = real'(receive_cycle[s - 1] - receive_cycle[first]) / real'(s - 1 - first);
+            $display("INFO core %0d lane %0d: %0d unit (0, 0) requests back to back, sets %0d to %0d, %.3f cycles per set after the first %0d",
+                     n / LANES, n % LANES, i - start, start, i - 1, rate, STREAM_SKIP);
+            streams++;
+            if (rate > worst)
+              worst = rate;
+          end
+          start = -1;
+        end
+        if (member && start < 0)
+          start = i;
+      end
+    end
+    if (streams == 0) begin
+      note_error("no stream of unit (0, 0) requests back to back to measure");
+      return;
+    end
+    $display("FIGURE cycles_per_list %.3f", worst);
+    if (worst > LIST_CYCLES_LIMIT)
+      note_error($sformatf("%.3f cycles per set in a stream of unit (0, 0) requests, above the limit of %.1f", worst,
+                           LIST_CYCLES_LIMIT));
+  endtask
+
+  task automatic report_port_rules();
+    $display("INFO %0d sets of requests that break the request rule checked, %0d of them not all zero", zero_checked,
+             zero_failed);
+    if (case_name == "edges" && zero_checked == 0)
+      note_error("no request that leaves the picture was answered in the edges case");
+    if (test_name != "latency" || case_name != "latency")
+      return;
+    check_latency_limit();
+    report_streams();
+    if (narrow_holds == 0)
+      note_error("no picture ended while another core held the last row of a wider one, so the latency case misses that picture change");
+  endtask
+
   task automatic finish_bench(input bit pass);
     int total;
     if (!finished) begin
@@ -1796,6 +2038,7 @@ module kitwe_mvx_tb;
       report_throughput();
     if (test_name == "latency")
       report_latency();
+    report_port_rules();
     finish_bench(1'b1);
   end
 
