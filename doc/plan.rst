@@ -1616,6 +1616,18 @@ The testbench checks:
   before its own transfer, and leaves out the last two cycles.
 * the list rate of the unstalled ``workload`` run: ``cycles_per_list`` at
   most 4.0
+* the zero set: every set of a request that breaks the rule of the request
+  word, whose CU leaves the CTU or the picture or has an illegal shape, is
+  all zero. The bench judges this from the configuration and requests that
+  it saw at the ports, not from the model, and the ``edges`` case must
+  answer at least one such request.
+* the latency limit in the ``latency`` run: every uncontended request has
+  its set within 12 cycles, at least one uncontended request at unit (0, 0)
+  of a CTU with a left column and an above line is measured, and a stream
+  of such requests back to back gives at most 4.0 cycles per set
+* the picture change of the ``latency`` run: a picture must end while
+  another core still holds the last row of a wider picture of the other
+  parity, or the case no longer sets up that change
 
 Case files that cannot be read or do not fit the build fail the run before
 it starts.
@@ -1632,7 +1644,14 @@ above was accepted, because the wavefront sets that interval.
 request's acceptance to its set's ``rsp_valid`` over the uncontended
 requests of the ``latency`` run. A request is uncontended when nothing else
 of its core is outstanding or transferred meanwhile and its core has been
-quiet long enough before it.
+quiet long enough before it. The run includes requests at unit (0, 0) of
+CTU (1, 1), whose four line-buffer reads make them the slowest.
+
+In the ``latency`` run, ``FIGURE cycles_per_list`` is the interval between
+sets of the slowest stream of unit (0, 0) requests back to back, with
+``rsp_ready`` held high. A stream is a run of at least 16 such requests, each
+accepted within 16 cycles of the one before, and its first four sets are
+left out while the lane fills.
 
 ``FIGURE line_handoff_cycles`` is printed only by a build with
 ``LINE_STORE_PROBE``, which taps the line-store ports of the partitions. It
@@ -1662,8 +1681,12 @@ Plusargs                                            Case       Drives and checks
 ==================================================  =========  ===============================================================  ========
 ``+test=workload``                                  workload   every lane busy, no stalls, ``cycles_per_list``, activity         1, 3
 ``+test=latency``                                   latency    isolated requests, handoffs after last CUs 8, 64, 128 wide,      2, 3, 16
-                                                               an eight-column picture whose row 1 starts after row 0 ends
-``+test=edges``                                     edges      requests on the CTU top and left edges                           1
+                                                               an eight-column picture whose row 1 starts after row 0 ends,
+                                                               unit (0, 0) requests with a left column and an above line,
+                                                               alone and back to back, and a 384x128 picture between two of
+                                                               1280x256 while core 1 holds the first one's last row
+``+test=edges``                                     edges      requests on the CTU top and left edges, and every CU shape       1
+                                                               around the right and bottom edges of a 200x40 picture
 ``+test=order``                                     order      requests after overlapping commits, CTU and row starts           4, 15
                                                                right after large end-of-CTU commits
 ``+test=pictures``                                  pictures   13 pictures of 1 to 6 CTU rows, fewer rows than cores, their     5, 6, 17
@@ -1694,6 +1717,7 @@ Figure                          Run                             Measured        
 ``cycles_per_list``             ``+test=workload``              3.905            4.0       met
 ``cycles_per_list``             ``+test=stalls +seed=3``        5.958            none      reported
 ``candidate_latency_cycles``    ``+test=latency``               12               12        met
+``cycles_per_list``             ``+test=latency``, stream       4.000            4.0       met
 ``line_handoff_cycles``         ``+test=latency``, probed       10               10        met
 ``line_handoff_cycles``         ``+case=handoff``, probed       10               10        met
 ==============================  ==============================  ===============  ========  =======
