@@ -1507,8 +1507,8 @@ module kitwe_mvx_tb;
   bit      idle_watch = 1'b0;
   longint  port_out_base [CORES];
   int      port_columns [CORES];
-  int      port_row [CORES];
-  int      port_column [CORES];
+  int      chain_row [CORES];
+  int      chain_column [CORES];
   int      port_commits [CORES];
   int      packet_cycle [CORES];
   int      packet_type [CORES];
@@ -1526,8 +1526,8 @@ module kitwe_mvx_tb;
     for (int k = 0; k < CORES; k++) begin
       port_out_base[k] = 0;
       port_columns[k] = 0;
-      port_row[k] = 0;
-      port_column[k] = 0;
+      chain_row[k] = 0;
+      chain_column[k] = 0;
       port_commits[k] = 0;
       packet_cycle[k] = -1;
       packet_type[k] = 0;
@@ -1552,8 +1552,8 @@ module kitwe_mvx_tb;
             CFG_PICTURE: port_columns[k] = (int'(word[15:0]) + 127) / 128;
             CFG_OUT_BASE: port_out_base[k] = longint'(word[39:0]);
             CFG_CTU_START: begin
-              port_row[k] = int'(word[5:0]);
-              port_column[k] = int'(word[11:6]);
+              chain_row[k] = int'(word[5:0]);
+              chain_column[k] = int'(word[11:6]);
               port_commits[k] = 0;
               if (idle_watch) begin
                 idle_watch = 1'b0;
@@ -1567,7 +1567,7 @@ module kitwe_mvx_tb;
             packet_cycle[k] = cycle;
             packet_type[k] = int'(word[CFG_TYPE +: 4]);
             $display("INFO core %0d: packet of type %0d accepted inside CTU (%0d, %0d) after %0d commits, cycle %0d",
-                     k, packet_type[k], port_row[k], port_column[k], port_commits[k], cycle);
+                     k, packet_type[k], chain_row[k], chain_column[k], port_commits[k], cycle);
           end
         end
 
@@ -1576,7 +1576,7 @@ module kitwe_mvx_tb;
           port_commits[k] = cmt_data[k][CMT_END_OF_CTU] ? 0 : port_commits[k] + 1;
           if (cmt_data[k][CMT_END_OF_CTU]) begin
             longint address;
-            address = port_out_base[k] + longint'(port_row[k] * port_columns[k] + port_column[k]) * 512;
+            address = port_out_base[k] + longint'(chain_row[k] * port_columns[k] + chain_column[k]) * 512;
             committed_block[address] = 1'b1;
             if (write_order_on)
               owed_writes[address] = owed_writes.exists(address) ? owed_writes[address] + 1 : 1;
@@ -1590,7 +1590,7 @@ module kitwe_mvx_tb;
           packet_cycle[k] = -1;
         end else if (packet_cycle[k] >= 0 && cycle - packet_cycle[k] > PACKET_WAIT_LIMIT) begin
           note_error($sformatf("core %0d: packet of type %0d inside CTU (%0d, %0d) not applied %0d cycles after its transfer",
-                               k, packet_type[k], port_row[k], port_column[k], PACKET_WAIT_LIMIT));
+                               k, packet_type[k], chain_row[k], chain_column[k], PACKET_WAIT_LIMIT));
           show_status();
           finish_bench(1'b0);
         end
