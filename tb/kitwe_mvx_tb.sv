@@ -594,11 +594,11 @@ module kitwe_mvx_tb;
     return word[REQ_Y +: 5] == 0 && int'(word[REQ_X +: 5]) + (1 << word[REQ_W_LOG +: 3]) == 32;
   endfunction
 
-  // Mark the requests of the row below, which may wait on this commit, and time those that read its above-right record
+  // Mark the requests of the row below in the same picture, which may wait on this commit, and time those that read its above-right record
   task automatic mark_handoff(input int core);
     int below;
     below = (core + 1) % CORES;
-    if (ctu_row[below] == ctu_row[core] + 1) begin
+    if (ctu_row[below] == ctu_row[core] + 1 && ctu_parity[below] == ctu_parity[core]) begin
       for (int l = 0; l < LANES; l++) begin
         int n;
         n = below * LANES + l;
