@@ -1820,9 +1820,9 @@ names the case in the design review.
 ==============================  ==============================  ===============  ========  =======
 Figure                          Run                             Measured         Limit     Status
 ==============================  ==============================  ===============  ========  =======
-``cycles_per_list``             ``+test=workload``              3.234            4.0       met
-``cycles_per_list``             ``+test=stalls +seed=3``        5.376            none      reported
-``candidate_latency_cycles``    ``+test=latency``               11               12        met
+``cycles_per_list``             ``+test=workload``              3.281            4.0       met
+``cycles_per_list``             ``+test=stalls +seed=3``        5.397            none      reported
+``candidate_latency_cycles``    ``+test=latency``               12               12        met
 ``cycles_per_list``             ``+test=latency``, stream       4.000            4.0       met
 ``line_handoff_cycles``         ``+test=latency``, probed       10               10        met
 ``line_handoff_cycles``         ``+case=handoff``, probed       10               10        met
