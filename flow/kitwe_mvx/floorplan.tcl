@@ -233,6 +233,45 @@ foreach entry [lsort -integer -index 1 $buffers] {
 }
 puts "placed [llength $buffers] port buffers"
 
+# Keep every other cell out of the port-buffer rows along each partition
+# A cell there hangs its nets across the partition, where the top has only M7 to cross it.
+# The blockages fill only the gaps between the fixed buffers and taps, since the legalizer refuses a fixed cell under one.
+set spans {}
+foreach name $parts {
+  set box [[$block findInst $name] getBBox]
+  lappend spans [list [$box xMin] [$box xMax]]
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]] && ![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set strip_blockages 0
+foreach row [$block getRows] {
+  if {![string match port_row_* [$row getName]]} continue
+  set box [$row getBBox]
+  set taken [expr {[dict exists $fixed [$box yMin]] ? [lsort -integer -index 0 [dict get $fixed [$box yMin]]] : {}}]
+  foreach span $spans {
+    lassign $span low high
+    set x $low
+    foreach cell $taken {
+      lassign $cell cell_low cell_high
+      if {$cell_high <= $low || $cell_low >= $high} continue
+      if {$cell_low > $x} {
+        odb::dbBlockage_create $block $x [$box yMin] $cell_low [$box yMax]
+        incr strip_blockages
+      }
+      set x [expr {max($x, $cell_high)}]
+    }
+    if {$x < $high} {
+      odb::dbBlockage_create $block $x [$box yMin] $high [$box yMax]
+      incr strip_blockages
+    }
+  }
+}
+puts "floorplan: $strip_blockages blockages between the port buffers"
+
 # Swap in scan flops
 swap_scan_flops scan_en $sync_patterns
 
