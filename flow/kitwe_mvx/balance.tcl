@@ -70,6 +70,55 @@ proc refresh_clock {} {
   {*}$::estimate
 }
 
+# Speed up the register tree's late branches on the global routes
+# Long clock hops across the band can route slower than the tree builder priced them, so one branch ends far after the rest,
+# and the insertion cap then holds the whole register tree early. Every buffer that feeds only late leaves takes the next
+# faster threshold, for up to three rounds, while any leaf ends more than the given margin after the leaves' mean.
+proc speed_late_branches {margin} {
+  global block
+  set faster {_R _L _SL}
+  for {set round 1} {$round <= 3} {incr round} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_*core_clk* [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      set registers 0
+      foreach iterm [net_loads $net] {
+        if {![string match clkbuf_* [[$iterm getInst] getName]]} { incr registers }
+      }
+      if {$registers > 0} { dict set leaves $inst [clock_arrival_at [$inst getName]/Y] }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $leaves]] / [dict size $leaves]}]
+    set late {}
+    set shared {}
+    dict for {leaf time} $leaves {
+      set inst $leaf
+      while {$inst ne ""} {
+        if {$time > $mean + $margin} { dict set late $inst 1 } else { dict set shared $inst 1 }
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+          if {[$iterm isOutputSignal] && [string match clkbuf_*core_clk* [[$iterm getInst] getName]]} { set driver [$iterm getInst] }
+        }
+        set inst $driver
+      }
+    }
+    set swapped 0
+    foreach inst [dict keys $late] {
+      if {[dict exists $shared $inst]} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t)(_R|_L|_SL)$} $master -> base vt]} continue
+      set next [lindex $faster [expr {[lsearch $faster $vt] + 1}]]
+      if {$next eq "" || [[ord::get_db] findMaster $base$next] eq "NULL"} continue
+      $inst swapMaster [[ord::get_db] findMaster $base$next]
+      incr swapped
+    }
+    puts [format "clock: round %d, %d of %d leaves more than %.0f ps after their mean of %.1f ps, %d buffers made faster" \
+      $round [llength [lmap {leaf time} $leaves { expr {$time > $mean + $margin ? 1 : [continue]} }]] [dict size $leaves] $margin $mean $swapped]
+    if {$swapped == 0} break
+    {*}$::estimate
+  }
+}
+
 # Delay the partition and register branches to their aims and size their last buffers
 # Stages are numbered on from those that an earlier stage built.
 proc balance_clock_branches {sram_copies} {

@@ -58,6 +58,7 @@ if {[llength $part_pins] != 4 || $register_root eq ""} { error "global route: th
 # The placement estimates priced the clock wires about 12% slower than the routes, and not alike on the two branches.
 set estimate {estimate_parasitics -global_routing}
 set routed 1
+speed_late_branches 30.0
 balance_clock_branches {}
 read_sdc $sdc_file
 estimate_parasitics -global_routing
