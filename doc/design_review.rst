@@ -18,7 +18,10 @@ requirements and the plan alone. Cases 45 to 51 came from a fresh reading
 of the shortened line-store read pipeline, cases 52 to 55 from the last
 closing builds, case 56 from the clean-checkout sign-off run, cases 57
 and 58 from the ECO's closing builds, and case 59 from the trial of upright
-line-store banks. Where a case has no fix, the fourth column says why.
+line-store banks. Cases 60 to 65 came from tests at the block's ports, with
+input that the interface allows, after the upright-bank release, and cases
+66 and 67 from the layout of the repaired RTL. Where a case has no fix, the
+fourth column says why.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +110,7 @@ line-store banks. Where a case has no fix, the fourth column says why.
        its issued bursts. A write burst starts only with all 64 beats
        present.
      - runs ``core_reset``, ``noc_reset`` and ``both_resets``; the clear
-       order is not checked by a run of its own
+       order by the ``idle_core_reset`` test of the ``order`` run
    * - 8
      - ``noc_rst_n`` alone left the NoC with transactions that the master
        no longer tracked.
@@ -581,3 +584,70 @@ line-store banks. Where a case has no fix, the fourth column says why.
        its aim, as an early branch does. The trial ECO top has its core-port
        registers at 625.4 to 646.3 ps.
      - ``make check-eco-targets`` (insertion)
+   * - 60
+     - A request for a CU that leaves the picture was answered with history,
+       pairwise and zero candidates and history AMVP predictors, because the
+       builder judged legality from the CU shape alone.
+     - high
+     - The lane hands its legality check, picture limits included, to the
+       builder, which gates every source, the zero candidates and the
+       predictors with it.
+     - run ``edges`` (every CU shape around the right and bottom edges of a
+       200x40 picture)
+   * - 61
+     - A configuration packet inside the last CTU of a row, in a picture at
+       most 4 (lag - 1) + 1 CTUs wide, deadlocked the wavefront: the packet
+       waited for the prefetch of CTU (r + 4, 0), which waited on rows that
+       waited for this CTU's end commit.
+     - high
+     - The next-row line and above-right fetches are held until the
+       end-of-CTU commit of the row's last CTU is accepted, and a held fetch
+       does not count as outstanding.
+     - ``row_end_packet`` test of the ``order`` run
+   * - 62
+     - The next picture's CTU start was applied while the last CTU's
+       compressed records were still being read out, so its collocated read
+       reached the AXI port before the write of the same block.
+     - high
+     - The commit engine is idle only when the compressed readout has ended
+       and its record FIFO is empty, so a packet waits for both.
+     - ``picture_chain`` test of the ``order`` run
+   * - 63
+     - A request at unit (0, 0) took 13 cycles and a stream of them one set
+       every 5 cycles, because the memories were read from the registered
+       slot and a slot stayed one cycle after its last grant.
+     - high
+     - A request is decoded as it arrives and enters a free slot at once,
+       and the slot frees in the cycle of its last grant.
+     - run ``latency`` (the 12-cycle limit and the stream rate)
+   * - 64
+     - After a core reset alone the NoC port could issue a stale or
+       random burst (see case 7).
+     - high
+     - As case 7.
+     - ``idle_core_reset`` test of the ``order`` run
+   * - 65
+     - The end run of a narrower picture's last CTU marked every column to
+       its right, including columns whose line the wider picture before it
+       had not yet fetched, so that picture's last row hung.
+     - high
+     - An end run advances its own column only, and a row-0 run waits for
+       its column to show a last row of either parity.
+     - run ``latency`` (a 384x128 picture between two of 1280x256), message
+       model
+   * - 66
+     - The placer put logic of the NoC write buffer into the port-buffer
+       rows over ``u_part0``, and its net crossed the partition on M7 and
+       overflowed global routing.
+     - medium
+     - Blockages fill those rows between the fixed port buffers and taps.
+     - ``make check-route`` (overflow)
+   * - 67
+     - The top's register tree hopped across the band on clock nets of up to
+       311 um, whose routes came 75 ps after the rest, so the insertion cap
+       held the register tree 90 ps before the partitions' port registers
+       and the core ports missed setup and hold.
+     - high
+     - On the global routes, buffers that feed only late leaves take a
+       faster threshold before the branches are balanced.
+     - sign-off ``slack``, ``make check-insertion``

@@ -1022,7 +1022,10 @@ about 2, and the floorplan check accepts 1.9 to 2.1).
   row length under its 270 um edge, so two rows would be full to 42% and
   four leave room for the taps and the packing. The rows are cut by
   ``cut_rows`` wherever they touch a partition, so they are made again at
-  full width with their own taps.
+  full width with their own taps. Along each partition, placement
+  blockages fill the rows between the fixed buffers and taps, because a
+  cell placed there hangs its nets across the partition, where the top has
+  only M7.
 * The channel between the two partitions of an edge is 11.664 um (27 steps
   of 0.432 um, under the 12 um limit). It has no rows and carries the
   ``core_clk`` trunk from its pin at the middle of the north edge.
@@ -1125,7 +1128,12 @@ The top's tree is built in ``flow/kitwe_mvx/clock.tcl``:
   sized to close the rest.
 * ``flow/kitwe_mvx/global_route.tcl`` repeats the balancing on the global
   routes, because the placement estimates priced the long clock wires about
-  12% slower than the routes and not alike on the two branches.
+  12% slower than the routes and not alike on the two branches. Before
+  that, every register-tree buffer that feeds only leaves more than 30 ps
+  after the leaves' mean takes the next faster threshold, for up to three
+  rounds. A branch that hops across the band on long clock nets can route
+  well after the rest, and the insertion cap would then hold the whole
+  register tree early against the partitions.
 * ``flow/kitwe_mvx/clock_trim.tcl`` balances the partition branches once
   more after detailed routing. The flat measurement of the routed top and
   the final partition (``scripts/flat_timing.tcl``, as ``make
