@@ -109,6 +109,13 @@ Clean make signoff 22baa4d   partition  final   +11.8, 0           n/a          
 Clean make signoff 22baa4d   top        final   +40.1, 0           met          +5.7      n/a       0    6,624      `Release sign-off`_
 Clean make signoff 22baa4d   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_
 Clean make signoff 22baa4d   ECO top    final   +11.0, 0           met          +8.2      n/a       0    6,755      `Release sign-off`_
+Port repairs, A              partition  route   +15.6, 0           n/a          +6.2      0         0    8,744      `Port repairs`_
+Port repairs, A              top        groute  n/a                n/a          n/a       145       n/a  n/a        `Port repairs`_
+Port-row blockages, B        top        route   +5.0, 0            +124.4       -5.9      0         0    n/a        `Port repairs`_
+Port-row blockages, B        top        edge    -16.4, -82.8 ps    +92.9        -27.3     n/a       0    6,568      `Port repairs`_
+50 um clock hops, C          top        route   -138.2, -69.2 ns   n/a          -113.0    0         n/a  n/a        `Port repairs`_
+Late branches faster, D      top        route   +25.6, 0           n/a          +7.4      0         0    n/a        `Port repairs`_
+Late branches faster, D      top        edge    +34.8, 0           +91.6        +7.4      n/a       0    6,057      `Port repairs`_
 ECO marker mend 466d254      ECO top    final   +11.0, 0           met          +8.2      n/a       0    6,755      `Release sign-off`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
@@ -173,3 +180,4 @@ functional runs (testbench, coverage and mutants) are recorded in
 .. _Release sign-off: release.rst
 .. _Top noise cures: top_noise_cures.rst
 .. _Upright banks: upright_banks.rst
+.. _Port repairs: port_repairs.rst
