@@ -199,14 +199,24 @@ module kitwe_lane
   logic             slot_free;
   logic             slot_load;
   request_t         slot_next;
+  request_t         waiting_head;
   logic             wait_push;
   logic             wait_pop;
+
+  // Select the head entry for every index, so that the unused index 3 reads a defined entry
+  always_comb begin
+    case (wait_head)
+      2'd0: waiting_head = waiting[0];
+      2'd1: waiting_head = waiting[1];
+      default: waiting_head = waiting[2];
+    endcase
+  end
 
   assign push_room = wait_count != 2'(WAIT_DEPTH);
   assign slot_free = !slot_valid || slot_done;
   assign wait_pop = slot_free && (wait_count != 2'd0);
   assign slot_load = slot_free && ((wait_count != 2'd0) || push_valid);
-  assign slot_next = (wait_count != 2'd0) ? waiting[wait_head] : arriving;
+  assign slot_next = (wait_count != 2'd0) ? waiting_head : arriving;
   assign wait_push = push_valid && !(slot_free && (wait_count == 2'd0));
 
   always_ff @(posedge core_clk) begin
@@ -405,7 +415,7 @@ module kitwe_lane
   end
 
   assign blocks_commit = (slot_valid && (slot.tag == commits_done))
-                       || ((wait_count != 2'd0) && (waiting[wait_head].tag == commits_done));
+                       || ((wait_count != 2'd0) && (waiting_head.tag == commits_done));
 
   // Read data capture
 
