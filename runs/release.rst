@@ -1,5 +1,33 @@
-Release 1.0 sign-off
-====================
+Release sign-off
+================
+
+Clean-checkout run of ``060cce3``, stopped
+------------------------------------------
+
+The first clean-checkout run of the port repairs (`Port repairs`_) was
+stopped during the top's sign-off, after two faults had shown:
+
+* The partition ended ``SIGNOFF OPEN`` with 27 checks passed, open only on
+  the line-handoff goal (``tool:`` row). Setup +23.1 ps, hold +4.0 ps,
+  87.6 mW.
+* The top failed ``lvs`` on its wells, with 22 other groups passed by then
+  (``slack``, ``ir``, ``gatesim`` and ``mutants`` among them)::
+
+      FAIL  lvs          6 of 7 items passed, 940 s
+              fail wells: 2458 n-wells reach no tap (fill every row): 413.289,281.5425 um, ...
+
+  The blockages that keep logic out of the port-buffer rows also kept the
+  fill out, so the rows' wells broke between the port buffers. The final
+  stage now lifts those blockages before fill (``1a64578``).
+* CI on a clean clone of ``5d0bd81``, run beside it, failed the partition's
+  equivalence: the proof ran out of its 600 s budget. The reference
+  synthesis had left the lane's read of its three-entry queue at index 3
+  undefined (``rtl/kitwe_lane.sv``, finding SV-276), so the two netlists
+  could differ there. A mux that defines every index (``1386fbc``) let the
+  proof pass in 20 s.
+
+.. _Port repairs: port_repairs.rst
+
 
 Clean-checkout run of ``22baa4d``
 ---------------------------------

@@ -109,6 +109,7 @@ Clean make signoff 22baa4d   partition  final   +11.8, 0           n/a          
 Clean make signoff 22baa4d   top        final   +40.1, 0           met          +5.7      n/a       0    6,624      `Release sign-off`_
 Clean make signoff 22baa4d   ECO part   final   +7.4, 0            n/a          +9.0      n/a       0    8,851      `Release sign-off`_
 Clean make signoff 22baa4d   ECO top    final   +11.0, 0           met          +8.2      n/a       0    6,755      `Release sign-off`_
+ECO marker mend 466d254      ECO top    final   +11.0, 0           met          +8.2      n/a       0    6,755      `Release sign-off`_
 Port repairs, A              partition  route   +15.6, 0           n/a          +6.2      0         0    8,744      `Port repairs`_
 Port repairs, A              top        groute  n/a                n/a          n/a       145       n/a  n/a        `Port repairs`_
 Port-row blockages, B        top        route   +5.0, 0            +124.4       -5.9      0         0    n/a        `Port repairs`_
@@ -116,7 +117,9 @@ Port-row blockages, B        top        edge    -16.4, -82.8 ps    +92.9        
 50 um clock hops, C          top        route   -138.2, -69.2 ns   n/a          -113.0    0         n/a  n/a        `Port repairs`_
 Late branches faster, D      top        route   +25.6, 0           n/a          +7.4      0         0    n/a        `Port repairs`_
 Late branches faster, D      top        edge    +34.8, 0           +91.6        +7.4      n/a       0    6,057      `Port repairs`_
-ECO marker mend 466d254      ECO top    final   +11.0, 0           met          +8.2      n/a       0    6,755      `Release sign-off`_
+Clean make signoff 060cce3   partition  final   +23.1, 0           n/a          +4.0      n/a       0    8,744      `Release sign-off`_
+Clean make signoff 060cce3   top        final   met, stopped       met          met       n/a       n/a  n/a        `Release sign-off`_
+CI 5d0bd81, equivalence      partition  final   n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
