@@ -64,13 +64,26 @@ read_sdc $sdc_file
 estimate_parasitics -global_routing
 report_stage global_route_balanced $report_dir
 
+# Bar SLVT cells from the repair on the global routes
+# With every threshold open, this repair took 34.56% of the top's cells to SLVT (over the 32% limit) at the partition of 1a64578.
+# The repair after detailed routing may still use them for the last few paths.
+set_dont_use [get_lib_cells *_SL]
+
 # Repair on the global routes in two rounds, rerouting only the nets that changed
 # One round leaves a few late ends, because the hold buffers and legalizing move cells after the setup repair.
 # Setup aims 15 ps past zero, because sign-off's extraction read the partition's routed core-port paths 4 ps worse than the flow, and detailed routes move further from the global ones.
 # Each round first repairs slew and load on the routes, because a partition's output pin drives its wire into the band with no buffer of the top's own.
 # Wire length alone is left to the setup repair: with no bound, repair_design buffered 3,206 long wires and lost 80 ps of setup.
+# The first round also repairs slew and load with the test pins free, because sign-off's slew check covers the nets that
+# their case analysis holds constant, which the repair otherwise skips (on the 1a64578 build an INVxp33 drove such a net
+# over 79 um at 0.80 ns, against 0.32 ns).
 foreach round {1 2} {
   global_route -start_incremental
+  if {$round == 1} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -max_wire_length 1000
+    read_sdc $sdc_file
+  }
   repair_design -max_wire_length 1000
   repair_timing -setup -setup_margin 15
   repair_timing -hold -hold_margin 4
