@@ -20,7 +20,7 @@ closing builds, case 56 from the clean-checkout sign-off run, cases 57
 and 58 from the ECO's closing builds, and case 59 from the trial of upright
 line-store banks. Cases 60 to 65 came from tests at the block's ports, with
 input that the interface allows, after the upright-bank release, and cases
-66 and 67 from the layout of the repaired RTL. Where a case has no fix, the
+66 to 69 from the layout and sign-off of the repaired RTL. Where a case has no fix, the
 fourth column says why.
 
 .. list-table::
@@ -651,3 +651,19 @@ fourth column says why.
      - On the global routes, buffers that feed only late leaves take a
        faster threshold before the branches are balanced.
      - sign-off ``slack``, ``make check-insertion``
+   * - 68
+     - The flow's repairs skip nets that the test pins' case analysis holds
+       constant, while sign-off's slew check covers them: a repair inverter
+       of the partition drove eleven loads at 0.334 ns, and an ``INVxp33``
+       of the top a 79 um net at 0.80 ns, against 0.32 ns.
+     - high
+     - The first repair round on the global routes of each level repairs
+       slew and load once with ``scan_en`` and ``test_mode`` free.
+     - sign-off ``electrical`` at both levels
+   * - 69
+     - The top's repair on the global routes took 34.56% of its cells to
+       SLVT, over the 32% limit, once the partition's timing views changed.
+     - medium
+     - That repair uses no SLVT cell; the repair after detailed routing
+       still may.
+     - ``make check-targets``

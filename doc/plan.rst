@@ -1325,6 +1325,15 @@ registers sit next to their pins.
 No clock groups are set, so every other path between the clocks stays
 timed and shows as a violation if the RTL adds one.
 
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0 by case
+analysis, so the flow's repairs see no slew on the nets that those pins
+make constant, while sign-off's slew check covers every net. The first
+repair round on the global routes of each level therefore repairs slew and
+load once with both pins free. The top's repair on the global routes uses
+no SLVT cell, because with every threshold open it took 34.56% of the top's
+cells to SLVT, over the 32% limit; the repair after detailed routing still
+may use them.
+
 Protocol models
 ---------------
 
