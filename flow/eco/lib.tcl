@@ -265,7 +265,35 @@ proc filler_masters {} {
 }
 
 # Mend the router's last markers by moving the cells beside them, as the frozen stages do, and stop on any left
+# Where the frozen stages' moves of two sites east leave a marker, its cells go further west, four sites more each try.
 proc mend_route_markers {stage} {
   set markers [fix_route_markers $::report_dir/route_drc.rpt $::max_layer]
+  for {set try 1} {$markers > 0 && $try <= 3} {incr try} {
+    shift_marker_cells $::report_dir/route_drc.rpt [expr {-4 * $try}]
+    set markers [fix_route_markers $::report_dir/route_drc.rpt $::max_layer 0]
+    puts "$stage: $markers router markers after moving their cells [expr {4 * $try}] sites west"
+  }
   if {$markers > 0} { error "$stage: $markers router markers left" }
+}
+
+# Move the cells named in a marker report by some sites, then place and route their nets again
+proc shift_marker_cells {report sites} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set text [read [set handle [open $report]]]
+  close $handle
+  set touched {}
+  foreach {-> name} [regexp -all -inline {inst:(\S+)} $text] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $sites * $site}] $y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} { lappend touched $net }
+    }
+  }
+  detailed_placement
+  foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+  detailed_route -top_routing_layer $::max_layer
 }
