@@ -109,19 +109,20 @@ latency.
 
 The table gives the arrivals that ``make check-insertion`` measured through
 both levels at the slow corner, on the final netlists and parasitics of the
-clean-checkout ``make signoff`` run (``runs/release.rst``). The latest sink
-is a register of ``u_part1`` at 644.3 ps, against the cap of 650 ps. Every
-partition's core-port registers lie within 10.1 ps of their mean. With the
-5% late derate the latest arrival is 685.5 ps.
+layout that the clean-checkout ``make signoff`` run built
+(``runs/release.rst``). The latest sink is a register of ``u_part2`` at
+646.6 ps, against the cap of 650 ps. Every partition's core-port registers
+lie within 6.7 ps of their mean. With the 5% late derate the latest arrival
+is 687.3 ps.
 
 =====================  ====================  =========================  ==================
 Sinks                  ``core_clk`` pin      Core-port registers        All sinks, latest
 =====================  ====================  =========================  ==================
-``u_part0``            362.7 ps              626.3 to 642.7 ps          642.8 ps
-``u_part1``            370.7 ps              627.8 to 644.2 ps          644.3 ps
-``u_part2``            363.0 ps              626.6 to 643.0 ps          643.2 ps
-``u_part3``            363.6 ps              626.7 to 643.0 ps          643.2 ps
-Top registers                                                           621.3 ps
+``u_part0``            380.9 ps              628.0 to 641.1 ps          645.5 ps
+``u_part1``            376.6 ps              623.7 to 636.8 ps          641.2 ps
+``u_part2``            373.1 ps              629.1 to 642.2 ps          646.6 ps
+``u_part3``            376.7 ps              623.8 to 636.9 ps          641.3 ps
+Top registers                                                           615.9 ps
 =====================  ====================  =========================  ==================
 
 After the kit-update ECO the same measurement gives:
@@ -129,23 +130,22 @@ After the kit-update ECO the same measurement gives:
 =====================  ====================  =========================  ==================
 Sinks                  ``core_clk`` pin      Core-port registers        All sinks, latest
 =====================  ====================  =========================  ==================
-``u_part0``            353.6 ps              625.8 to 642.8 ps          643.2 ps
-``u_part1``            362.3 ps              626.8 to 643.9 ps          644.3 ps
-``u_part2``            353.6 ps              625.4 to 642.5 ps          642.9 ps
-``u_part3``            356.6 ps              629.3 to 646.3 ps          646.7 ps
-Top registers                                                           647.2 ps
+``u_part0``            374.5 ps              629.2 to 642.9 ps          645.4 ps
+``u_part1``            373.4 ps              628.0 to 641.6 ps          644.2 ps
+``u_part2``            364.3 ps              628.6 to 642.2 ps          644.8 ps
+``u_part3``            373.4 ps              627.8 to 641.5 ps          644.0 ps
+Top registers                                                           639.3 ps
 =====================  ====================  =========================  ==================
 
-The top's own registers arrive between 585.8 and 621.3 ps in the frozen
-design (609.3 to 647.2 ps after the ECO), ahead of the partitions' mean of
-631.3 ps. The flow's clock-trim
-stage puts one buffer stage in front of each partition's ``core_clk`` pin
-after routing, because the routed tree reached the core-port registers at
-only 601.5 to 623.1 ps (the trim stage's own measurement of the routed top
-before the trim, in the same build). The trim moved them later by 20.0 to
-25.3 ps.
+The top's own registers arrive between 577.9 and 615.9 ps in the frozen
+design (601.1 to 639.3 ps after the ECO), ahead of the partitions' mean of
+632.6 ps. The flow's clock-trim stage puts one or two buffer stages in
+front of each partition's ``core_clk`` pin after routing, because the
+routed tree reached the core-port registers at only 591.4 to 615.7 ps (the
+trim stage's own measurement of the routed top before the trim, in the
+same build). The trim moved them later by 25.8 to 37.0 ps.
 
-``make check-insertion`` measures the slow corner only, and 1,057 of the
+``make check-insertion`` measures the slow corner only, and 995 of the
 drivers it reads have no extracted parasitics. You must time the core ports
 against the cores' own clock latency at both the slow and the fast corner.
 Every timing figure on this page rests on typical-only SRAM views and is an
@@ -194,9 +194,10 @@ the top's IR drop result no longer applies and must be measured again with
 your bumps as its sources.
 
 The static drop is limited to 3% per rail in all, shared as 2.4% at the top
-and 0.6% in each partition. The top's sign-off run measures
-1.94% on VDD and 1.39% on VSS (1.95% and 1.39% after the ECO). The partition's sign-off run measures 0.580% on VSS and
-0.576% on VDD, with ideal supplies at its M6 strap pins. The SRAM power in
+and 0.6% in each partition. The top's sign-off run measures 2.23% on VDD
+and 1.41% on VSS; the ECO levels were not measured. The partition's
+sign-off run measures 0.580% on its worse rail, with ideal supplies at its
+M6 strap pins. The SRAM power in
 both runs is a fixed figure per macro from the sign-off configuration, so
 both drops are estimates.
 
@@ -320,16 +321,10 @@ Open items
 
 * No level gives ``SIGNOFF PASS``. Every level's run is open on the
   line-handoff goal, which sign-off's port-level bench cannot measure, and
-  the tops' runs on the ``levels`` check that follows from it; the
+  the top's run on the ``levels`` check that follows from it; the
   project's ``make check-line-handoff`` measures 10 cycles against 10.
-* In the release run the ECO top failed sign-off's ``routing`` check on
-  three M2 end-of-line markers at one place. The ECO stages now mend the
-  router's last markers, and the ECO top rebuilt that way passes
-  ``routing``, but the ECO levels have not been signed off in one clean
-  run since.
-* Flat timing of the ECO databases misses setup at SS by 0.7 ps on one core
-  input (``enc2_cmt_data[103]`` into ``u_part2``). The frozen databases
-  meet it with +5.8 ps.
+* The ECO levels of this layout pass every ECO check of the project, but
+  have not had a whole sign-off run (``runs/release.rst``).
 * The NoC port does not read ``bresp`` or ``rresp``: the NoC must answer
   every transfer, and an error response is taken as done.
 * Every timing and power figure rests on typical-only SRAM views and is an

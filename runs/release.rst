@@ -1,6 +1,99 @@
 Release sign-off
 ================
 
+Clean-checkout run of ``5290c05``
+---------------------------------
+
+A fresh clone of commit ``5290c05`` ran ``THREADS=8 make signoff`` on this
+machine (``scripts/signoff.sh``), in a folder beside the project's own, with
+an empty environment and an empty home folder. It is the release run of the
+port repairs (`Port repairs`_) with the fixes that the stopped run below and
+the first run of ``1a64578`` called for. Its final DEFs of both levels are
+byte-identical to those of the project's own build of the same commit.
+
+=========================  ==========  =====================================
+Step                       Time        Outcome
+=========================  ==========  =====================================
+build (both levels, GDS)   670 s       passed
+``kitwe_part`` sign-off    1,729 s     ``SIGNOFF OPEN``, 27 passed
+``kitwe_mvx`` sign-off     3,128 s     ``SIGNOFF OPEN``, 27 passed
+floorplan, route           8 s         passed
+edge wire ends             10 s        passed
+flat timing, insertion     47 s        passed
+targets                    9 s         passed
+scan shift, reset          147 s       passed
+line handoff               3 s         passed, 10 cycles against 10
+bank pin edges             9 s         passed
+ECO build                  n/a         stopped on two router markers
+hand-off views             n/a         not reached when this record was written
+=========================  ==========  =====================================
+
+The partition and the top are open only on the line-handoff goal (the
+``tool:`` row, tried again with sign-off 1.6d: the bench still prints only
+``line_handoff_port_cycles``, 83), and the top also on ``levels``, which
+follows from it. The top's mutant draw leaves the four survivors of the
+plan's list and the partition's its three.
+
+Sign-off figures of the frozen levels (``runs/signoff.csv``), slack at SS
+for setup and the worse corner for hold:
+
+=================================  ==============  ==============
+Figure                             ``kitwe_part``  ``kitwe_mvx``
+=================================  ==============  ==============
+Setup slack, func SS               +23.7 ps        +12.9 ps
+Hold slack, worst corner           +5.6 ps         +4.8 ps
+Power                              87.1 mW         462.3 mW
+Static IR drop                     0.580%          2.23% VDD, 1.41% VSS
+Lines, branches covered            99.8%, 99.6%    99.7%, 99.2%
+Mutants killed, all and control    93.3%, 95%      96.7%, 80%
+Synthesized cells (sign-off)       49,762          28,485
+Placed cells (sign-off)            58,140          48,663
+=================================  ==============  ==============
+
+The ECO build stopped: the ECO top's mend left two M2 end-of-line markers
+at (265.83, 148.64) um, over an ``OAI31xp67`` and an ``SDFHx1``, after three
+rounds of moving their cells two sites east, and the stage stops on any
+marker left. Commit ``bcb5cbf`` moves such cells further west when the
+first rounds fail; one move of four sites cleared both. The ECO levels of
+this frozen layout were then built with ``bcb5cbf`` in the project's build
+(the frozen stages are unchanged since ``5290c05``):
+
+=============================  ===========================================
+ECO check                      Result
+=============================  ===========================================
+Banned cells                   0 of 59,896 and 0 of 50,316
+Frozen items                   die area, macros, pins and supply wiring unchanged at both levels
+Flat timing                    func SS +7.9 ps, FF hold +5.3 ps, shift SS +143.4 ps
+Insertion                      645.4 ps; core-port registers 627.8 to 642.9 ps
+SLVT share                     14.14% and 5.84%
+Scan shift, reset              every chain shifts; every control output known
+Sign-off ``kitwe_part_eco``    ``frozen``, ``lvs``, ``electrical``, ``slack`` (+18.8 ps, +6.8 ps), ``routing`` pass (``--only``)
+Sign-off ``kitwe_mvx_eco``     ``frozen``, ``electrical``, ``slack`` (+16.4 ps, +5.7 ps), ``routing`` pass (``--only``)
+=============================  ===========================================
+
+The ECO levels had no whole sign-off run, and ``drc``, ``ir``, ``power`` and
+the function groups were not run on them. ``make check-eco-targets`` now
+passes, so the ``eco_targets`` row left ``signoff/pending``.
+
+Clean-checkout run of ``1a64578``, stopped
+------------------------------------------
+
+The first clean-checkout run with the port-row fill and the lane's mux was
+stopped during the top's sign-off. The partition ended ``SIGNOFF FAIL`` on
+``electrical``, and the top failed ``electrical`` too, with 20 other groups
+passed (``lvs`` among them, so the port rows' wells close)::
+
+    fail slew/func/SS: 12 pins over; worst rebuffer1749/A 0.3342 ns (at most 0.32)   (partition)
+    fail slew/func/SS: 4 pins over; worst _49406_/A2 0.8022 ns (at most 0.32)        (top)
+
+Both nets are held constant by the case analysis of ``scan_en`` and
+``test_mode``, so the flow's timer gave them no slew and the repairs never
+saw them. The global-route repair of each level now repairs slew and load
+once with those pins free. The same run's top had 34.56% of its cells on
+SLVT (``make check-targets``, run beside it by CI), after the global-route
+repair had moved 7,210 cells to a faster threshold; that repair now uses no
+SLVT cell, and the top holds 5.89%.
+
 Clean-checkout run of ``060cce3``, stopped
 ------------------------------------------
 

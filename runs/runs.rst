@@ -120,6 +120,12 @@ Late branches faster, D      top        edge    +34.8, 0           +91.6        
 Clean make signoff 060cce3   partition  final   +23.1, 0           n/a          +4.0      n/a       0    8,744      `Release sign-off`_
 Clean make signoff 060cce3   top        final   met, stopped       met          met       n/a       n/a  n/a        `Release sign-off`_
 CI 5d0bd81, equivalence      partition  final   n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
+Clean make signoff 1a64578   partition  final   +19.7, 0           n/a          +8.3      n/a       0    8,691      `Release sign-off`_
+Clean make signoff 1a64578   top        final   met, stopped       met          met       n/a       n/a  6,395      `Release sign-off`_
+Clean make signoff 5290c05   partition  final   +23.7, 0           n/a          +5.6      n/a       0    8,642      `Release sign-off`_
+Clean make signoff 5290c05   top        final   +12.9, 0           met          +4.8      n/a       0    6,617      `Release sign-off`_
+ECO of 5290c05, bcb5cbf      ECO part   final   +18.8, 0           n/a          +6.8      n/a       n/a  n/a        `Release sign-off`_
+ECO of 5290c05, bcb5cbf      ECO top    final   +16.4, 0           met          +5.7      n/a       n/a  n/a        `Release sign-off`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
