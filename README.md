@@ -18,7 +18,7 @@ motion and writes compressed motion. The design is implemented in ASAP7 at
 at the block's ports (design review cases 60 to 65), each with a testbench
 case that fails on the RTL of release 1.0, and both levels laid out again
 (`runs/port_repairs.rst`). A clean checkout of commit `5290c05` ran `make
-signoff` (`runs/release.rst`). The partition and the top end `SIGNOFF OPEN` with 27 checks passed each, open only on the line-handoff goal, which sign-off's bench cannot measure, since the interval ends inside the top (a `tool:` row; `make check-line-handoff` stands in and measures 10 cycles against 10), and at the top on the `levels` check that follows from it. Every project check of the frozen levels that the run reached passed. Its ECO build stopped on two router markers of the ECO top. The ECO databases of the
+signoff` (`runs/release.rst`). The partition and the top end `SIGNOFF OPEN` with 27 checks passed each, open only on the line-handoff goal, which sign-off's bench cannot measure, since the interval ends inside the top (a `tool:` row; `make check-line-handoff` stands in and measures 10 cycles against 10), and at the top on the `levels` check that follows from it. Every project check of the frozen levels passed. Its ECO build stopped on two router markers of the ECO top. The ECO databases of the
 same frozen layout were built with commit `bcb5cbf`, which mends two router
 markers that the ECO top's own mend left, in the project's build, where
 every ECO check passed and sign-off's `frozen`, `electrical`, `slack` and `routing` (and `lvs` at the partition) groups were run at
