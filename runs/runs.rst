@@ -126,6 +126,8 @@ Clean make signoff 5290c05   partition  final   +23.7, 0           n/a          
 Clean make signoff 5290c05   top        final   +12.9, 0           met          +4.8      n/a       0    6,617      `Release sign-off`_
 ECO of 5290c05, bcb5cbf      ECO part   final   +18.8, 0           n/a          +6.8      n/a       n/a  n/a        `Release sign-off`_
 ECO of 5290c05, bcb5cbf      ECO top    final   +16.4, 0           met          +5.7      n/a       n/a  n/a        `Release sign-off`_
+CI 1a64578, targets          top        final   n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
+CI bcb5cbf, 31 passed        both       route   n/a                n/a          n/a       n/a       n/a  n/a        `Release sign-off`_
 ===========================  =========  ======  =================  ===========  ========  ========  ===  =========  ===========================
 
 Slack is in ps unless marked. Overflow is the global placer's final density
